@@ -129,8 +129,9 @@ word with ``sin_pkt`` high is a packet, whatever ``sin_valid`` and ``sin_dwell``
 ``sin_dwell`` counts only on a sample word.
 
 Every word leaves on ``sout_*`` exactly two cycles after it enters, in reset and in
-memory test too. A word sampled at edge t appears on ``sout_*`` after edge t+2. It is
-unchanged except that a packet's hop count (``[127:126]``) is decremented modulo 4.
+memory test too. A word sampled at edge t by the west register is driven on ``sout_*``
+by the east register after edge t+1, so the next instance samples it at edge t+2. It
+is unchanged except that a packet's hop count (``[127:126]``) is decremented modulo 4.
 
 Packets
 -------
@@ -179,7 +180,7 @@ address not listed is ignored.
      - ``DELAY``
      - ``[7:0]``
      - 2
-     - delay line length D in cycles, 2 to 255; a write of 0 or 1 sets 2
+     - delay line length D in cycles, 2 to 254; a write of 0 or 1 sets 2, and 255 sets 254
    * - 0x01
      - ``DWELL_LEN``
      - ``[9:0]``
@@ -291,7 +292,7 @@ and with q = p[23:22] and k = p[21:14]:
 
 So the reference lies within -127 to 127. The latency from the read register to the
 NCO phase is five cycles and the loop as a whole has seven. The lock level L (16 bits,
-unsigned, zero after reset) follows L = L + ((|re| - L) >>> 4) at edge t+3, from the
+unsigned, zero after reset) follows L = L + ((abs(re) - L) >>> 4) at edge t+3, from the
 mixer sums of edge t+2, and the instance is locked while L >= ``LOCK_LEVEL``.
 
 A change of D acts on the read address from the edge at which it takes effect, so the

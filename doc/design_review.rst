@@ -1,0 +1,152 @@
+nembus-aoa design review
+========================
+
+The plan was reviewed before design work by readers who had no part in writing it and
+were given only the requirements and the plan. They worked concrete cases through it
+(normal operation, limits and mode changes, and budgets), recomputed its figures, and
+reported only faults that they could show with a failing case. Each row below is one
+such case, with the fix now in nembus-aoa specification or nembus-aoa interface and the
+bench or flow run that covers it. Bench runs are named as the testbench names them.
+
+Adding ``res_first`` changed the architecture, and that change was reviewed in the same
+way. The last four rows were found by a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 32 25
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - With ``res_ready`` registered, ready rising at cycle t lets the word shown at t
+       be taken at t+1, but the word only advances at t+2, so it is taken again. The
+       controller receives five words for a fit of four.
+     - serious
+     - ``res_ready`` drives the load enable of the result registers at the north pins
+       directly.
+     - bench run stalls, with ready toggling every cycle and in random bursts, each
+       word checked once and in order
+   * - 2
+     - The last adds of dwell 31 reach the bank about 24 cycles after the next scan's
+       first sample. A swap at the stream's scan boundary lets the fit read a bank that
+       is still being written, or sends dwell 31 to the wrong bank. Subarrays 248 to 255
+       are wrong in every fit.
+     - serious
+     - Each holding set carries its bank, dwell index and shift. Bank actions happen
+       when the last write of dwell 31 retires.
+     - bench runs workload (back-to-back scans against the model, subarray by
+       subarray) and boundary, with an assertion that the fit and the dwell sums never
+       access one bank together
+   * - 3
+     - With one register stage on ``mbist_en``, the delay line is still written and
+       read in the cycle before BIST_EN rises, on every entry. The macros forbid it
+       and their simulation model does not flag it.
+     - serious
+     - ``mbist_en`` passes three stages. The first turns the functional ports off,
+       the second drives BIST_EN, and BIST accesses pass only with all three high.
+       Exit runs in reverse.
+     - bench run mbist, with an assertion at every memory that no access falls in the
+       cycles around a BIST_EN edge, entering and leaving test in mid-scan
+   * - 4
+     - Instance 1 held in reset for 100 cycles stops the stream, so instances 2 and 3
+       lose 102 samples and any packets, their dwell count slips, and the asynchronous
+       assertion can upset their west registers.
+     - serious
+     - The pass-through registers and the hop-count logic have no reset. A reset stops
+       packet taking, the lanes and the results port only.
+     - bench runs reset (reset alone in mid-traffic, ``sout_*`` checked against
+       ``sin_*`` throughout, an access in the first cycle after release) and hops
+   * - 5
+     - Memory test entered at subarray 100 of a fit feeds test data to the last 156
+       subarrays and four wrong words go north. After test the coefficients hold a test
+       pattern and the accumulation adds onto old rows.
+     - serious
+     - Entering test aborts the fit without sending words and drops the integration.
+       After test the instance is in its reset state and waits for new coefficients and
+       a scan-start packet.
+     - bench run mbist, entering test in mid-fit and in mid-dwell, then reloading and
+       resuming against the model
+   * - 6
+     - A fit engine that takes one subarray a cycle needs about 9,400 cells (16 CORDIC
+       stages, three multipliers) and about 1,100 flops to carry the coefficients,
+       against 6,500 planned, for a unit that is busy under 2% of a scan. At the fixed
+       outline that pushes utilisation toward 60% or costs lanes.
+     - serious
+     - The engine is folded to one subarray every four cycles, with four CORDIC stages
+       used four times, one shared multiplier and the coefficients read when the phase
+       is ready. A fit takes about 1,050 cycles.
+     - first synthesis, with cells counted per unit
+   * - 7
+     - The memories' hold on data inputs is 1.0 to 1.1 ns at the slow corner. A flop
+       driving a data input directly misses by about 0.8 ns, and padding sized at the
+       fast corner alone still leaves about -0.2 ns.
+     - minor
+     - Two delay cells are budgeted per memory input and hold is repaired at both
+       corners in one run. The memory clocks may arrive early within the skew limit.
+     - placed timing and routed timing, hold at the slow and fast corners
+   * - 8
+     - The delay that the loop gains see is seven cycles (NCO, table, reference,
+       products, mixer sums, phase error, loop filter), not the five from the read
+       register to the NCO.
+     - minor
+     - Both figures are stated, and the gains are set for seven.
+     - bench run latency, asserting at most eight cycles from the read register to the
+       NCO and exactly seven round the loop
+   * - 9
+     - A scan time measured from the first sample to the last result word reads about
+       16,690 cycles, and a scan-start packet for every scan would add a cycle, against
+       16,384.
+     - minor
+     - Scans run back to back after one scan-start packet, and ``scan_cycles`` is the
+       interval between successive header words.
+     - bench run workload, printing ``FIGURE scan_cycles``
+   * - 10
+     - Several inputs had no rule: a word with both ``sin_pkt`` and ``sin_dwell``, a
+       delay of 0 or 1 (both delay-line ports on one row), a dwell cut short below the
+       minimum while its predecessor's adds are in flight, and a reset during a memory
+       write.
+     - minor
+     - The packet wins and the dwell flag is ignored. A delay of 0 or 1 sets 2. A dwell
+       under 32 samples is dropped and counted. The memory enable registers clear at a
+       clock edge.
+     - bench run edges
+   * - 11
+     - A short dwell dropped in the first scan of an integration writes nothing. Its
+       rows keep the previous integration's sums and later scans add onto them.
+     - serious
+     - Each bank has a written flag for every dwell's group of rows, cleared when an
+       integration starts. The first accepted dwell of a group writes, later ones add,
+       and a group never written adds nothing to the fit.
+     - bench run review
+   * - 12
+     - Registers that take effect at a scan start were loaded when dwell 31 retired,
+       about 24 cycles into the next scan, so the stream-side units began dwell 0 on
+       the old settings.
+     - serious
+     - Every held register write takes effect at the first sample of dwell 0, the
+       first scan included. Bank actions stay at retirement, and each dwell carries its
+       own shift.
+     - bench runs review and boundary
+   * - 13
+     - A reset between the words of a fit leaves the controller with a partial group,
+       and since the words do not say their place, every later group is misframed.
+     - serious
+     - A north output ``res_first`` is high with the header, and the controller
+       restarts its count on it.
+     - bench runs reset and review
+   * - 14
+     - A dropped dwell 31 writes nothing and never retires. Its scan never ends and no
+       fit starts.
+     - serious
+     - Every dwell 31, dropped or not, queues an end-of-scan marker behind the pending
+       writes, and the scan ends when the marker retires.
+     - bench run review
+
+The readings also recomputed the macro sizes and total area, the outline, the macro
+orientations, the pin counts on every edge, the memory read paths (about 1.3 ns of
+slack), the abutted stream paths with their zero minimum delays, both accumulator
+widths, the hop count over four instances and a clock insertion of about 2.0 to
+2.6 ns, and found them sound.

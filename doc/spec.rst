@@ -1,0 +1,663 @@
+nembus-aoa specification
+========================
+
+nembus-aoa is the angle-of-arrival tracker of the flat-panel terminal's baseband
+chip, hardened as one flat macro (``nembus_aoa``) on IHP SG13G2 at 133 MHz. The chip
+abuts four instances in a row, one for each tracked satellite beam. Each instance
+locks an NCO to the pilot in its own sum beam, correlates the eight tracking
+receivers against that reference over every dwell, and once a scan of the panel's
+256 subarrays has been integrated it fits a piston and two phase gradients and sends
+them north to the beam-steering controller.
+
+The ports, packets, registers, number formats and result words are specified in
+nembus-aoa interface, and this page does not repeat them. Here we describe how the
+block is built and derive its sizes and margins.
+
+Data flow
+---------
+
+The receivers' stream enters on the west edge. It is 131 bits wide: eight receivers
+with 8-bit I and Q each on ``sin_data``, and the ``sin_valid``, ``sin_dwell`` and
+``sin_pkt`` flags. A register at the west pins captures it and a register at the east
+pins drives it on to the next instance, two cycles after it arrived. Configuration
+packets are decoded from the west register.
+
+The instance's own sum beam enters on the south edge. It is written into the delay
+line, read back D cycles later and drives the pilot loop, whose NCO is locked to the
+pilot and produces an 8-bit complex reference. Each correlator lane multiplies one
+receiver's samples by the conjugate of that reference and accumulates them over a
+dwell. At the end of a dwell the eight sums are added into the accumulating bank of
+the dwell sums, at the rows of the eight subarrays that the receivers served. When an
+integration is complete the banks swap, and the fit engine reads the finished bank,
+turns each row into a phase, removes the subarray's calibration offset and forms the
+three fit terms. They leave on the north edge as four result words.
+
+::
+
+   sin_* (west) --> aoa_stream_in --------------------------------> sout_* (east)
+                       |            |
+                       | samples    | packets
+                       v            v
+                 aoa_lane x LANES   aoa_config --> registers, coefficient rows
+                       ^      |
+             reference |      | dwell sums
+                       |      v
+                aoa_pilot_loop   aoa_dwell_sums --> aoa_sram_sums (bank 0, bank 1)
+                       ^                                  |
+                aoa_sram_delay                            | finished bank
+                       ^                                  v
+   sum_data (south) ---+           aoa_sram_coef --> aoa_fit_engine --> res_* (north)
+
+Units
+-----
+
+The estimated cell counts below are the plan's, about 32,000 in all. The first
+synthesis counts every unit and replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - cells (estimate)
+   * - ``aoa_stream_in``
+     - stream registers at the west and east pins, hop count, packet decode
+     - part of 3,500
+   * - ``aoa_config``
+     - configuration registers, coefficient row writes
+     - part of 3,500
+   * - ``aoa_pilot_loop``
+     - delay line control, mixer, loop filter, NCO, reference table
+     - 4,000
+   * - ``aoa_lane`` (``LANES`` copies)
+     - one receiver's correlation over a dwell
+     - 18,000 for eight
+   * - ``aoa_dwell_sums``
+     - rounding, adds into the accumulating bank, scan and integration control
+     - part of 3,500
+   * - ``aoa_fit_engine``
+     - phase, offset removal, dot products, result words
+     - 6,500
+   * - ``aoa_mbist_bus``
+     - memory test bus, enable sequence
+     - part of 3,500
+
+Input stage
+~~~~~~~~~~~
+
+``aoa_stream_in`` holds the west register, the east register and the hop-count
+decrement between them. These registers and that logic have no reset. The stream keeps
+flowing to the instances further east while this one is in reset or in memory test.
+The latency is two cycles in every instance, which is within the three that the chip
+allows.
+
+Packets are decoded from the west register without a further stage, which lets a
+register write load at the next edge as the interface requires. The lanes take their
+samples from the same register. The east register is placed at the east pins and the
+west register at the west pins, and the 131 nets between them run in the stream
+corridor (see Floorplan).
+
+Configuration
+~~~~~~~~~~~~~
+
+``aoa_config`` holds the registers of nembus-aoa interface, section Registers, and
+applies held writes at the first sample of dwell 0 once scans run. It also sends the
+coefficient row writes to the coefficient memory. Those writes have priority over the
+fit engine's reads, which wait a cycle when both meet. The registers are behind a clock
+gate that opens for a write.
+
+Pilot loop
+~~~~~~~~~~
+
+``aoa_pilot_loop`` writes the sum beam into the two-port delay line every cycle and
+reads it back D cycles later. The read register sits in ``aoa_sram_delay``. From there
+the loop has the seven register stages of nembus-aoa interface, section Pilot loop:
+products, mixer sums, phase error, loop filter, NCO phase, table and reference. The
+reference register drives the lanes' own copies of it. The table is a quarter-wave
+table of 257 entries, folded by quadrant as the interface gives.
+
+Correlator lanes
+~~~~~~~~~~~~~~~~
+
+Each ``aoa_lane`` registers its own copy of its receiver's sample and of the
+reference, so the long wires from the west register and from the pilot loop end at
+flops next to its multipliers. Synthesis must keep these copies apart, one per lane.
+For a sample word that the west register captures at edge t:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after edge
+     - register
+     - width
+   * - t+1
+     - sample and reference copies
+     - 16 and 16
+   * - t+2
+     - four 8x8 products
+     - 4 x 16
+   * - t+3
+     - real and imaginary sums
+     - 2 x 17
+   * - t+4
+     - I and Q accumulators
+     - 2 x 25
+
+When a dwell ends, the accumulators are copied to holding registers and restart with
+the next dwell. A holding set carries the dwell index, the bank, the ``SUM_SHIFT``
+held at the dwell's start and whether the dwell was dropped. The accumulators are
+behind a clock gate that opens for a valid sample in a dwell.
+
+Fewer lanes
+~~~~~~~~~~~
+
+``LANES`` may be 4 to 8. With fewer than eight, lane j serves receivers j and
+j+``LANES``. It takes receiver j on the even-numbered sample words of a dwell
+(counting from 0 at the sample with ``sin_dwell``) and receiver j+``LANES`` on the odd
+ones. A lane with j+``LANES`` above 7 serves receiver j alone and takes every sample.
+Each receiver keeps its subarray for the whole dwell, and the scan time does not change.
+Its dwell sum then holds only the samples that its lane took, which scales the sum but
+leaves its phase as it is. The reference model follows the same rule for a bench run
+with ``LANES`` below 8.
+
+Dwell sums
+~~~~~~~~~~
+
+``aoa_dwell_sums`` takes the eight holding pairs of a dwell, shifts each by the
+dwell's ``SUM_SHIFT`` with rounding half to even, and writes or adds it into the
+accumulating bank at row 8 d + r for dwell d and receiver r, saturating at 24 bits.
+One written flag for each dwell's group of eight rows, in each bank, decides between
+the two. The flags of a bank are cleared when an integration starts in it. The first
+accepted dwell of a group writes its rows and sets the flag, and later ones read, add
+and write. The fit engine skips the rows of a group whose flag is clear.
+
+An adding dwell needs 8 reads and 8 writes on the single-port RAM, plus two cycles of
+read latency and the add, about 20 cycles. A writing dwell needs 8. The shortest
+accepted dwell is 32 samples, which leaves time to drain a holding set before the next
+dwell ends.
+
+Every dwell 31, dropped or not, puts an end-of-scan marker into the queue behind its
+pending writes. When the marker retires, the unit counts the scan, and after ``SCANS``
+scans it finishes the integration. If the fit engine is idle the banks swap and the
+fit starts on the finished bank. If it is busy the integration is dropped and the same
+bank starts again. The scan count, the swap and the fit start are taken from this
+marker and not from the stream, because the last adds of dwell 31 reach the RAM about
+24 cycles after the next scan's first sample. Held register writes are the opposite
+case. They take effect at the first sample of dwell 0, where the lanes and the delay
+line need them, and the dwell sums use the shift that each dwell carries.
+
+Fit engine
+~~~~~~~~~~
+
+``aoa_fit_engine`` handles one subarray every four cycles. It reads the row from the
+finished bank, and a CORDIC of four stages, each used four times, turns the I/Q sum
+into a 16-bit phase by the iteration that the interface gives. When the phase leaves
+the CORDIC, the coefficient memory is read at the same subarray, so no coefficients
+ride through the pipeline. The calibration offset is subtracted modulo a turn, and one
+16x16 multiplier, shared over three cycles, adds the piston and the two gradient
+products into three 40-bit accumulators. After the last subarray the sums are rounded
+to 32 bits and sent as four words.
+
+The result words leave from registers at the north pins. ``res_ready`` drives their
+load enable directly, which is the one place where a port reaches logic without a
+register at its pin. A registered ready would show a taken word for a second cycle and
+send it twice. The engine is behind a clock gate that is closed while it is idle.
+
+Memory test bus
+~~~~~~~~~~~~~~~
+
+``aoa_mbist_bus`` registers the test bus at the south pins in both directions and
+drives the BIST ports of the four memories. ``mbist_en`` passes three register stages.
+The first turns the functional memory ports off and aborts a running fit, the second
+drives every memory's BIST_EN, and BIST accesses pass only while all three are high.
+Leaving test runs the same steps in reverse. The kit's memories forbid any access in
+the cycle before and the cycle after BIST_EN changes, and the three stages keep to
+that on entry and on exit. Repair, as described in Memory Built-In Self-Repair
+(section Memory BISR Techniques), needs spare rows or columns, and the kit's macros
+have none. A failing memory is only reported by the chip's controller.
+
+Wrappers
+~~~~~~~~
+
+Every memory, clock gate and synchroniser stands in a wrapper of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - contains
+   * - ``aoa_sram_sums``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist`` and its read-data register
+   * - ``aoa_sram_coef``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and its read-data register
+   * - ``aoa_sram_delay``
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist`` and its read-data register
+   * - ``aoa_clock_gate``
+     - ``sg13g2_slgcp_1``, with ``test_mode`` on its test enable
+   * - ``aoa_reset_sync``
+     - two flops, bypassed while ``test_mode`` is high
+
+In the memory wrappers ``A_DLY`` and ``B_DLY`` are tied high, the bit masks are all
+ones, ``BIST_CLK`` is ``clk`` and ``VDDARRAY`` joins ``VDD``. The registers that drive
+a memory's enables clear at a clock edge, not asynchronously, to avoid a reset cutting
+a write short and corrupting a row.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - area (um2)
+     - orientation
+     - accesses
+   * - sums bank 0
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 596.5 x 118.8
+     - 70,850
+     - R0, north
+     - dwell sums while accumulating, fit engine while finished
+   * - sums bank 1
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 596.5 x 118.8
+     - 70,850
+     - R0, north
+     - as bank 0, in turn
+   * - coefficients
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.5 x 118.8
+     - 93,180
+     - MX, south
+     - row writes from packets, fit engine reads
+   * - delay line
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - 420.0 x 137.0
+     - 57,520
+     - MX, south
+     - one write and one read every cycle, D apart
+
+The macros total 292,400 um2. A bank is either accumulating or finished, and the swap
+waits for the fit engine. The dwell sums and the fit engine therefore never access the
+same bank at once. The delay line's two ports are at least two addresses apart and
+cannot meet on one row.
+
+Every macro has its pins on one long edge. The north macros are placed R0 and the
+south ones MX to turn that edge toward the core.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is the only clock. It enters at the south edge and drives every flop and
+memory clock pin through one tree. Clock gates sit on the fit engine, on each lane's
+accumulators and on the configuration registers. With one clock domain, a reset always
+covers the whole instance except the stream pass-through, and its effect at the ports
+is given in nembus-aoa interface, section Reset.
+
+``rst_n`` asserts asynchronously and releases through ``aoa_reset_sync``. In the test
+modes ``test_mode`` opens every clock gate and bypasses the synchroniser, which gives
+the tester direct control of the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clk period
+     - ``scan_en``
+     - ``test_mode``
+     - use
+   * - ``func``
+     - 7.518 ns (133.01 MHz)
+     - 0
+     - 0
+     - operation and memory test
+   * - ``shift``
+     - 40 ns (25 MHz)
+     - 1
+     - 1
+     - scan shift
+   * - ``capture``
+     - 40 ns
+     - 0
+     - 1
+     - stuck-at capture
+
+Capture runs at the shift clock because the test is stuck-at only. Memory test runs
+in ``func`` at the full clock, with ``BIST_CLK`` on ``clk``.
+
+Scan
+~~~~
+
+The flow replaces the flops with scan flops after the floorplan and stitches eight
+chains by location after a first global placement, from ``scan_in[i]`` to
+``scan_out[i]``. Every flop is on a chain, and chain lengths differ by at most one.
+``scan_en`` gets a buffer tree of its own. The RTL ties ``scan_out`` low.
+
+Timing
+------
+
+Every setup figure here is at the slow corner (1.08 V, 125 C) and every hold figure
+at both the slow and the fast corner (1.32 V, -40 C), with 5% OCV, 0.23 ns of setup
+uncertainty and 50 ps of hold uncertainty. The kit's memory models at the fast corner
+are characterised at -55 C, and we use them with the cells' -40 C models.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the registers. Minimum delays are 0 ns on
+every input and output. Two abutted instances then meet hold against each other
+through the same contract. Every input is driven by ``sg13g2_buf_4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge
+     - delay in ``func``
+     - load
+   * - stream in
+     - ``sin_*``
+     - west
+     - 3.0 ns
+     -
+   * - stream out
+     - ``sout_*``
+     - east
+     - 3.0 ns
+     - 10 fF
+   * - sum beam
+     - ``sum_data``
+     - south
+     - 3.8 ns
+     -
+   * - results
+     - ``res_data``, ``res_valid``, ``res_first``, ``res_ready``
+     - north
+     - 3.4 ns
+     - 20 fF
+   * - memory test bus
+     - ``mbist_*``
+     - south
+     - 4.1 ns
+     - 20 fF
+
+Other outputs (``scan_out``) carry 20 fF. In ``shift`` and ``capture`` every data
+port, the scan ports included, has 10 ns, a quarter of the period. The path from
+``rst_n`` to the synchroniser is bounded to 4.0 ns in ``func`` and is not checked for
+hold.
+
+Every port that is not a clock has a register within a few microns of its pin, so the
+port paths are short and the Liberty models stay simple. The one exception is
+``res_ready``, which reaches the load enable of the 34 result registers. That path has
+7.518 - 3.4 - 0.23 = 3.89 ns, less setup, for the pin, its buffer tree and the
+multiplexers.
+
+Across an abutment the path is one instance's east register to the next one's west
+register. Each side is built to its own 3.0 ns budget, and with both registers at the
+pins each side takes well under 1.5 ns. The two-instance check on the Liberty models
+confirms the pair at both corners.
+
+Memory read paths
+~~~~~~~~~~~~~~~~~
+
+At the slow corner the macros' clock-to-output is 5.14 to 5.32 ns. With the 5% late
+derate that is 5.59 ns, and
+
+  7.518 - 0.23 - 5.59 = 1.70 ns
+
+remain, of which the capturing register's setup and the local clock skew take about
+0.2 ns. That leaves about 1.5 ns from the macro's pin to a register. Every read-data
+bus therefore goes straight into its wrapper's register, with no logic between, and
+that register is placed at the macro's pins.
+
+Memory hold
+~~~~~~~~~~~
+
+The macros' hold times on data inputs reach 1.08 ns at the slow corner and 0.44 ns at
+the fast corner. A flop next to the macro has a clock-to-output of about 0.29 ns at the
+slow corner. With the 50 ps uncertainty it misses hold by about 0.8 ns.
+
+We budget two delay cells (``sg13g2_dlygate4sd3_1``, about 0.55 ns each at the slow
+corner and 0.25 ns at the fast one) on each of the roughly 460 functional and BIST
+inputs of the four macros, and repair hold at both corners in one run. The memories'
+clock pins may be clocked slightly early within the skew limit, which helps both hold
+and the read paths.
+
+Clock tree
+~~~~~~~~~~
+
+Insertion delay must stay within 2.7 ns and skew within 0.6 ns at every flop and
+memory clock pin, so that abutted instances meet each other. A tree from a clock pin
+near the middle of the south edge is expected to reach about 2.0 to 2.6 ns (estimate).
+
+Sizes and margins
+-----------------
+
+Pilot loop latency
+~~~~~~~~~~~~~~~~~~
+
+The loop gains assume at most eight cycles from the delay line's read register to the
+NCO phase it steers. The pipeline takes five (products, mixer sums, phase error, loop
+filter, NCO phase), which leaves three spare. The NCO phase then passes the table and
+the reference register before the next products, so the loop as a whole has seven
+cycles of delay, and the gains are set for seven. The testbench asserts both figures.
+
+Accumulator widths
+~~~~~~~~~~~~~~~~~~
+
+A sample and the reference are at most 128 and 127 in magnitude, and one sample adds at
+most 2 x 128 x 127 = 32,512 to the real or imaginary sum. Over 512 samples that is
+
+  2 x 128 x 127 x 512 = 16,646,144 < 2^24,
+
+which a signed 25-bit lane accumulator holds. The stored sums saturate at 24 bits, so
+``SUM_SHIFT`` has to suit the signal and ``SCANS``. For example, a dwell of
+full-scale samples in phase with the reference sums to about 11.8 million, which
+saturates at a shift of 0, and 15 such scans need a shift of 5.
+
+The fit multiplies a 16-bit phase by a Q1.15 coefficient, each at most 2^15 in
+magnitude, and adds 256 products:
+
+  256 x 2^15 x 2^15 = 2^38,
+
+which a signed 40-bit accumulator holds with a bit to spare. After rounding by 2^8 the
+result fits a 32-bit word. A row's magnitude is at most 1.42 x 2^23, and the CORDIC
+gain of about 1.65 takes it to under 2^25, well within the 27 bits that the interface
+gives for x and y.
+
+Throughput
+~~~~~~~~~~
+
+With eight lanes the block does eight complex MACs a cycle, one per receiver, on every
+sample word. A scan is 32 dwells of 512 samples:
+
+  32 x 512 = 16,384 cycles
+
+at one sample word a cycle. A fit takes 256 x 4 = 1,024 cycles for the subarrays plus
+the pipeline and the four words, about 1,050 cycles or 6.4% of a scan. It is done long
+before the next integration finishes. Scans run back to back after one scan-start
+packet.
+
+The throughput figure ``scan_cycles`` is the number of cycles between successive
+header words (``res_first`` high in a transfer) in the sustained workload run, which
+has ``SCANS`` = 1, ``DWELL_LEN`` = 512, a sample word every cycle and ``res_ready``
+high. It must be at most 16,384, and the bench prints it as ``FIGURE scan_cycles N``.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle near 3:2, long east-west, at 53% utilisation. Utilisation
+here is standard-cell and macro area over the core area less the keep-out, measured at
+global placement with the scan flops in. The figures below are the plan's estimate and
+the first synthesis replaces the cell area. The outline is frozen at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - 32,000 cells at about 17 um2 each (a scan flop is 64 um2, a NAND2 7.3 um2)
+     - 544,000 um2 (estimate)
+   * - four macros
+     - 292,400 um2
+   * - total
+     - 836,400 um2
+   * - core at 53%
+     - 1,578,000 um2
+   * - keep-out
+     - 14,400 um2
+   * - core with keep-out
+     - 1,592,400 um2
+
+At 3:2 the core is about 1,545 x 1,030 um. With a narrow inset and rounding to the
+rows and sites, the die is planned at 1,560 x 1,040 um (estimate). The placed design
+must read between 52% and 54% by the definition above. The sign-off report counts the
+keep-out in the core and reads about half a point lower.
+
+Placement
+~~~~~~~~~
+
+::
+
+    north: res_* between bank 1 and the keep-out
+   +--------------------------------------------------------------+--------+
+   | [ sums bank 0, R0 ]       [ sums bank 1, R0 ]   res_* regs   |keep-out|
+   |  bank registers, dwell sums             fit engine           +--------+
+   |  lanes 0-3                                                            |
+   W ======================== stream corridor (sin_* to sout_*) ========== E
+   |  lanes 4-7                              fit engine, coef registers    |
+   |              pilot loop, reference register                           |
+   |  [ delay line, MX ]         clk         [ coefficients, MX ]          |
+   +-----------------------------------------------------------------------+
+    south: clk, rst_n, sum_data, mbist_*, scan_* in the gaps beside the macros
+
+The data flows from south to north. The sum beam comes in under the delay line, and
+the pilot loop sits above it near the middle of the south edge. Its reference reaches
+the farthest lane over about 1,100 um, well within a cycle. The lanes lie in two rows
+either side of the stream corridor, under the sums banks that they write. The fit
+engine sits in the east half between bank 1 and the coefficient memory, under the
+result pins.
+
+The stream's 131 nets cross the whole block between the west and east registers in
+one cycle, and they would take tracks that the lanes need. They run in a corridor
+about 110 um tall at mid-height, between the two rows of lanes and mostly on Metal3
+and Metal5, so that the lanes keep their lower layers.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+   * - west
+     - ``sin_data``, ``sin_valid``, ``sin_dwell``, ``sin_pkt``
+     - 131
+     - Metal3
+   * - east
+     - ``sout_data``, ``sout_valid``, ``sout_dwell``, ``sout_pkt``
+     - 131
+     - Metal3
+   * - north
+     - ``res_data``, ``res_valid``, ``res_first``, ``res_ready``
+     - 35
+     - Metal2, Metal4
+   * - south
+     - ``clk``, ``rst_n``, ``sum_data``, ``mbist_*``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+     - 178
+     - Metal2, Metal4
+
+The 475 signal pins are all on the outline. Every east pin matches its west partner
+(``sout_data[i]`` and ``sin_data[i]``, and each flag with its own) in offset, layer
+and width. At two Metal3 tracks apart (0.84 um) the stream group spans about 110 um at
+mid-height, the height of the corridor. The south edge has about 355 um left beside
+the two south macros, and its 178 pins, split over Metal2 and Metal4 at four tracks
+(1.92 um), need about 170 um of it. ``clk`` sits near the middle, ``sum_data`` beside
+the delay line and the test bus beside the coefficient memory. The 35 north pins take
+about 70 um of the roughly 240 um between bank 1 and the keep-out.
+
+Keep-out
+~~~~~~~~
+
+A 120 x 120 um region at the north-east corner holds the chip's process monitor. It is
+a hard placement blockage and a routing blockage on Metal1 to Metal4, and the rows are
+cut at its edge. Metal5 and TopMetal1 may cross it.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Signals route on Metal1 to Metal5. The power grid is the Metal1 rails, Metal5
+horizontal straps that also cross the memories' Metal4 supply pins, and TopMetal1
+vertical straps, which are the block's supply pins (``VDD``, ``VSS``). TopMetal2
+belongs to the chip.
+
+Static IR drop must stay within 3% of the 1.20 V supply on each rail, 36 mV on ``VDD``
+and 36 mV on ``VSS``. The drops of the block and of the chip add, and we share the
+limit between the levels at the chip's TopMetal2 straps. The block's 3% is measured
+from feed points where its TopMetal1 straps cross those straps, down to every cell and
+macro pin. The chip's grid down to the crossings takes a separate share of the chip's
+budget. For the block's analysis we assume one ``VDD`` and one ``VSS`` TopMetal2 strap
+in every 200 um of height, five of each across the block, and the chip must provide at
+least these.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+     - measured by
+   * - clock period
+     - 7.518 ns, setup at the slow corner, hold at both
+     - sign-off
+   * - port budgets
+     - as in Port budgets
+     - sign-off
+   * - clock insertion delay and skew
+     - at most 2.7 ns and 0.6 ns
+     - own script
+   * - utilisation
+     - 53%, 52% to 54% at global placement
+     - own script
+   * - keep-out
+     - 120 x 120 um, no cells, no Metal1 to Metal4
+     - own script
+   * - pins
+     - sides, layers and matched stream offsets as in Pins
+     - own script
+   * - macro orientation
+     - north R0, south MX
+     - own script
+   * - scan chains
+     - eight, every flop, lengths within one
+     - own script
+   * - routing layers
+     - signals Metal1 to Metal5, supply pins TopMetal1
+     - sign-off and own script
+   * - static IR drop
+     - 3% per rail
+     - sign-off
+   * - Liberty models
+     - within 50 ps of the routed block at every port
+     - own script
+   * - abutted pair
+     - setup and hold at both corners
+     - own script
+   * - pilot loop latency
+     - at most 8 cycles to the NCO
+     - testbench assertion
+   * - ``scan_cycles``
+     - at most 16,384
+     - testbench workload run
