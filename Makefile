@@ -1,6 +1,7 @@
 # nembus_aoa: synthesis, layout and checks
 
 include tools/tools.mk
+include scripts/checks.mk
 
 PD := build/pd
 OPENROAD := openroad -threads 8 -exit

@@ -1,0 +1,133 @@
+# Project checks that sign-off does not make, included by the top-level Makefile
+
+include tools/checks_tools.mk
+
+PDK_ROOT ?= /opt/pdk
+CHECKS := build/checks
+CHECK_TIMEOUT ?= 1800
+CHECK_LAYOUT = timeout $(CHECK_TIMEOUT) openroad -threads 2 -no_splash -exit
+CHECK_SIM = timeout $(CHECK_TIMEOUT) $(SIM_RUN)
+
+# Kit views
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_RAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+CHECK_MODELS := $(foreach ram,$(CHECK_RAMS),$(CHECK_KIT)/sg13g2_sram/verilog/$(ram).v) \
+    $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CHECK_LEFS := $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $(foreach ram,$(CHECK_RAMS),$(CHECK_KIT)/sg13g2_sram/lef/$(ram).lef)
+CHECK_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# Inputs, each a make variable
+XCHECK_NETLIST ?= build/synth/nembus_aoa.v
+SCAN_NETLIST ?= build/pd/4_place.v
+UTILISATION_DEF ?= build/pd/4_2_scan.def
+CLOCK_DEF ?= build/pd/5_cts.def
+CLOCK_SPEF_SLOW ?=
+CLOCK_SPEF_FAST ?=
+PINS_DEF ?= build/pd/4_place.def
+PINS_LEF ?=
+
+.PHONY: checks checks-negative check-xcheck check-xcheck-netlist check-scan check-clock-tree \
+    check-utilisation check-stream-pins check-xcheck-negative check-scan-negative \
+    check-clock-tree-negative check-utilisation-negative check-stream-pins-negative
+
+checks: check-xcheck check-xcheck-netlist check-scan check-clock-tree check-utilisation check-stream-pins
+
+checks-negative: check-xcheck-negative check-scan-negative check-clock-tree-negative \
+    check-utilisation-negative check-stream-pins-negative
+
+# $(call check_passed,LOG,LINE): the command exited 0 and its log holds LINE
+check_passed = status=$$?; grep -hE 'PASS|FAIL|^clock_|^utilisation_pct|^stream_pin_pairs|^scan_chain_' $(1) | head -n 40; \
+    test $$status -eq 0 && grep -q '$(2)' $(1)
+
+# $(call check_failed,LOG,MESSAGE): the command exited non-zero with MESSAGE
+check_failed = status=$$?; grep -h 'FAIL' $(1) | head -n 5; \
+    test $$status -ne 0 && grep -q '$(2)' $(1) && echo 'expected failure seen: $(2)'
+
+# Four-state reset check
+check-xcheck: tests/xcheck_tb.sv $(CHECK_RTL)
+	@mkdir -p $(CHECKS)
+	printf '%s\n' $(CHECK_MODELS) $(CHECK_RTL) tests/xcheck_tb.sv > $(CHECKS)/xcheck_rtl.f
+	$(call CHECK_SIM,$(CHECKS)/xcheck_rtl.f,xcheck_tb) > $(CHECKS)/xcheck_rtl.log 2>&1; \
+	    $(call check_passed,$(CHECKS)/xcheck_rtl.log,PASS xcheck)
+
+check-xcheck-netlist: tests/xcheck_tb.sv $(XCHECK_NETLIST)
+	@mkdir -p $(CHECKS)
+	printf '%s\n' $(CHECK_MODELS) $(XCHECK_NETLIST) tests/xcheck_tb.sv > $(CHECKS)/xcheck_netlist.f
+	$(call CHECK_SIM,$(CHECKS)/xcheck_netlist.f,xcheck_tb) $(SIM_NETLIST_OPTIONS) > $(CHECKS)/xcheck_netlist.log 2>&1; \
+	    $(call check_passed,$(CHECKS)/xcheck_netlist.log,PASS xcheck)
+
+# A synchroniser that ignores rst_n leaves the results port unknown.
+check-xcheck-negative: tests/xcheck_tb.sv tests/cases/reset_sync_unreset.sv $(CHECK_RTL)
+	@mkdir -p $(CHECKS)
+	printf '%s\n' $(CHECK_MODELS) $(filter-out rtl/aoa_reset_sync.sv,$(CHECK_RTL)) \
+	    tests/cases/reset_sync_unreset.sv tests/xcheck_tb.sv > $(CHECKS)/xcheck_unreset.f
+	$(call CHECK_SIM,$(CHECKS)/xcheck_unreset.f,xcheck_tb) > $(CHECKS)/xcheck_unreset.log 2>&1; \
+	    $(call check_failed,$(CHECKS)/xcheck_unreset.log,FAIL xcheck: res_valid is x)
+
+# Scan shift
+# $(call check_scan_shift,NETLIST,NAME): trace the chains, then shift through every one
+check_scan_shift = python3 scripts/scan_chains.py $(1) $(addprefix --lef ,$(CHECK_LEFS)) \
+        --plusargs $(CHECKS)/$(2).lengths > $(CHECKS)/$(2).log 2>&1 && \
+    { printf '%s\n' $(CHECK_MODELS) $(1) tests/scan_shift_tb.sv; cat $(CHECKS)/$(2).lengths; } > $(CHECKS)/$(2).f && \
+    $(call CHECK_SIM,$(CHECKS)/$(2).f,scan_shift_tb) $(SIM_NETLIST_OPTIONS) >> $(CHECKS)/$(2).log 2>&1
+
+check-scan: $(SCAN_NETLIST) scripts/scan_chains.py tests/scan_shift_tb.sv
+	@mkdir -p $(CHECKS)
+	$(call check_scan_shift,$(SCAN_NETLIST),scan); $(call check_passed,$(CHECKS)/scan.log,PASS scan_shift)
+
+# One netlist has a chain cut, the other a clock gate that test_mode leaves shut.
+check-scan-negative: scripts/scan_chains.py tests/scan_shift_tb.sv tests/cases/scan_chain_open.v \
+    tests/cases/scan_clock_stopped.v
+	@mkdir -p $(CHECKS)
+	$(call check_scan_shift,tests/cases/scan_chain_open.v,scan_open); \
+	    $(call check_failed,$(CHECKS)/scan_open.log,FAIL scan_chains: chain 5 stops after 1 flops)
+	$(call check_scan_shift,tests/cases/scan_clock_stopped.v,scan_stopped); \
+	    $(call check_failed,$(CHECKS)/scan_stopped.log,FAIL scan_shift: chain 2 bit)
+
+# Clock insertion delay and skew
+check-clock-tree: $(CLOCK_DEF) scripts/check_clock_tree.tcl constraints/func.sdc
+	@mkdir -p $(CHECKS)
+	CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF_SLOW) CLOCK_CORNER=slow \
+	    $(CHECK_LAYOUT) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_slow.log 2>&1; \
+	    $(call check_passed,$(CHECKS)/clock_tree_slow.log,PASS clock_tree); slow=$$?; \
+	CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF_FAST) CLOCK_CORNER=fast \
+	    $(CHECK_LAYOUT) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_fast.log 2>&1; \
+	    $(call check_passed,$(CHECKS)/clock_tree_fast.log,PASS clock_tree) && test $$slow -eq 0
+
+check-clock-tree-negative: tests/cases/clock_detour.tcl tests/cases/clock_detour.v tests/cases/clock_detour.sdc \
+    scripts/check_clock_tree.tcl
+	@mkdir -p $(CHECKS)
+	CASE_DEF=$(CHECKS)/clock_detour.def $(CHECK_LAYOUT) tests/cases/clock_detour.tcl > $(CHECKS)/clock_detour_build.log 2>&1
+	CHECK_DEF=$(CHECKS)/clock_detour.def CHECK_SDC=tests/cases/clock_detour.sdc CLOCK_CORNER=slow \
+	    $(CHECK_LAYOUT) scripts/check_clock_tree.tcl > $(CHECKS)/clock_detour.log 2>&1; \
+	    $(call check_failed,$(CHECKS)/clock_detour.log,FAIL clock_tree: skew)
+
+# Utilisation
+check-utilisation: $(UTILISATION_DEF) scripts/check_utilisation.tcl
+	@mkdir -p $(CHECKS)
+	CHECK_DEF=$(UTILISATION_DEF) $(CHECK_LAYOUT) scripts/check_utilisation.tcl > $(CHECKS)/utilisation.log 2>&1; \
+	    $(call check_passed,$(CHECKS)/utilisation.log,PASS utilisation)
+
+check-utilisation-negative: tests/cases/crowded_core.tcl scripts/check_utilisation.tcl
+	@mkdir -p $(CHECKS)
+	CASE_DEF=$(CHECKS)/crowded_core.def $(CHECK_LAYOUT) tests/cases/crowded_core.tcl > $(CHECKS)/crowded_core_build.log 2>&1
+	CHECK_DEF=$(CHECKS)/crowded_core.def $(CHECK_LAYOUT) scripts/check_utilisation.tcl > $(CHECKS)/crowded_core.log 2>&1; \
+	    $(call check_failed,$(CHECKS)/crowded_core.log,FAIL utilisation: .* is outside 53.0% +/- 1.5)
+
+# Stream pins, east against west
+check-stream-pins: $(PINS_DEF) $(PINS_LEF) scripts/check_stream_pins.tcl
+	@mkdir -p $(CHECKS)
+	CHECK_DEF=$(PINS_DEF) $(CHECK_LAYOUT) scripts/check_stream_pins.tcl > $(CHECKS)/stream_pins.log 2>&1; \
+	    $(call check_passed,$(CHECKS)/stream_pins.log,PASS stream_pins)
+	$(if $(PINS_LEF),CHECK_LEF=$(PINS_LEF) $(CHECK_LAYOUT) scripts/check_stream_pins.tcl \
+	    > $(CHECKS)/stream_pins_lef.log 2>&1; $(call check_passed,$(CHECKS)/stream_pins_lef.log,PASS stream_pins))
+
+check-stream-pins-negative: tests/cases/stream_pin_moved.def scripts/check_stream_pins.tcl
+	@mkdir -p $(CHECKS)
+	CHECK_DEF=tests/cases/stream_pin_moved.def $(CHECK_LAYOUT) scripts/check_stream_pins.tcl \
+	    > $(CHECKS)/stream_pin_moved.log 2>&1; \
+	    $(call check_failed,$(CHECKS)/stream_pin_moved.log,FAIL stream_pins: sout_data\[2\] .* differs from sin_data\[2\])
