@@ -55,3 +55,7 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.yaml
 # The layout stages under flow/ are OpenROAD Tcl, which laypnr runs as given.
 PNR_THREADS ?= 8
 PNR := laypnr -threads $(PNR_THREADS) -exit
+
+# The design tools must be installed; a missing one fails the build at once.
+DESIGN_TOOLS := gatesyn laypnr poppy eqcheck
+$(foreach tool,$(DESIGN_TOOLS),$(if $(shell command -v $(tool)),,$(error $(tool) is not installed)))
