@@ -5,6 +5,7 @@ include scripts/checks.mk
 
 PD := build/pd
 OPENROAD := openroad -threads 8 -exit
+CI_FUNCTION_CHECKS := lock,design,bench
 
 .PHONY: floorplan place check-floorplan check-floorplan-fails picture early
 .DELETE_ON_ERROR:
@@ -79,3 +80,78 @@ doc/layout_placed.png: $(PD)/picture.inputs
 # Constraints and taps of the placed layout against the specification's limits
 early: $(PD)/4_place.odb
 	signoff run signoff/nembus_aoa.toml --early $(PD)/4_place.def
+
+# Continuous integration
+# The function checks, the flow through placement, equivalence of the placed
+# netlist, the early constraint check, and the floorplan and own checks with
+# their bad inputs. Each step stops the run when it fails.
+CI_STEPS := ci-function place ci-eqcheck early check-floorplan check-floorplan-fails \
+    check-xcheck check-xcheck-negative check-scan check-scan-negative \
+    check-utilisation check-utilisation-negative check-stream-pins check-stream-pins-negative
+
+.PHONY: ci ci-function ci-eqcheck
+ci:
+	@for step in $(CI_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || { echo "ci: step $$step failed"; exit 1; }; \
+	    echo "ci: step $$step passed"; \
+	done
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+ci-function:
+	signoff run signoff/nembus_aoa.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_function -j 8
+
+ci-eqcheck: $(PD)/4_place.odb
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PD)/4_place.v EQ_DIR=build/eqcheck_place
+
+# Clock tree, routing and the final layout
+.PHONY: cts route final gds picture-routed
+
+cts: $(PD)/5_cts.odb
+route: $(PD)/6_2_route.odb
+final: $(PD)/final.odb
+gds: $(PD)/final.gds
+
+$(PD)/cts.inputs: $(PD)/4_place.odb flow/settings.tcl flow/cts.tcl flow/timing_reports.tcl constraints/func.sdc FORCE
+	$(inputs)
+$(PD)/5_cts.odb: $(PD)/cts.inputs
+	$(call run_stage,flow/cts.tcl,cts)
+$(PD)/5_cts.def: $(PD)/5_cts.odb ;
+
+$(PD)/route.inputs: $(PD)/5_cts.odb flow/settings.tcl flow/route.tcl flow/timing_reports.tcl constraints/func.sdc FORCE
+	$(inputs)
+$(PD)/6_2_route.odb: $(PD)/route.inputs
+	$(call run_stage,flow/route.tcl,route)
+
+$(PD)/final.inputs: $(PD)/6_2_route.odb flow/settings.tcl flow/final.tcl flow/timing_reports.tcl constraints/func.sdc FORCE
+	$(inputs)
+$(PD)/final.odb: $(PD)/final.inputs
+	$(call run_stage,flow/final.tcl,final)
+$(PD)/final.def $(PD)/final.v $(PD)/final.spef: $(PD)/final.odb ;
+
+# GDS
+# The routed DEF is streamed with the open flow's layer map for the kit, the
+# kit's cell and RAM layouts, and the same LEFs that the layout was made with.
+# The RAM layouts hold a few empty placeholder cells, which are allowed.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+RAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(PD)/gds.inputs: $(PD)/final.def flow/gds.py FORCE
+	$(inputs)
+$(PD)/final.gds: $(PD)/gds.inputs
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(PD)/final.def --out $@ --top nembus_aoa \
+	    --layer-map $(PLATFORM_DIR)/sg13g2.map \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(foreach ram,$(RAMS),--lef $(KIT_REF)/sg13g2_sram/lef/$(ram).lef --gds $(KIT_REF)/sg13g2_sram/gds/$(ram).gds) \
+	    --gds $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    --allow-empty '$(RAM_EMPTY_CELLS)' > $(PD)/gds.log 2>&1 || { tail -n 20 $(PD)/gds.log; exit 1; }
+	@grep '^gds:' $(PD)/gds.log
+
+# Picture of the routed layout
+picture-routed: doc/layout.png
+
+$(PD)/picture_routed.inputs: $(PD)/final.def flow/settings.tcl flow/picture_routed.tcl FORCE
+	$(inputs)
+doc/layout.png: $(PD)/picture_routed.inputs
+	PICTURE_DEF=$(PD)/final.def PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/picture_routed.tcl > $(PD)/picture_routed.log 2>&1 || { tail -n 20 $(PD)/picture_routed.log; exit 1; }

@@ -1,0 +1,43 @@
+Runs
+====
+
+Setup figures are at the slow corner and hold figures at the worse of the two corners.
+Where the sign-off command judged a run, its figures are given. Overflow counts the
+tracks over the global router's planning capacity, and area is that of the cells and
+RAMs without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC count
+     - area (um2)
+   * - placement (``build/pd/4_place``), ideal clock
+     - placement
+     - 0 (worst +0.75)
+     - 0
+     - -0.70
+     - 18
+     - not routed
+     - 811,274
+   * - ``route_first``, first route
+     - GDS, sign-off subset failed (port buffers)
+     - 0 (worst +1.315)
+     - 0
+     - +0.061
+     - 14
+     - 0
+     - 828,852
+   * - ``route_first``, with port buffers
+     - GDS, sign-off subset passed
+     - 0 (worst +1.468)
+     - 0
+     - +0.066
+     - 16
+     - 0
+     - 834,480
