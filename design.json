@@ -37,10 +37,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hops",
+      "+test=stalls",
+      "+test=boundary",
+      "+test=mbist",
+      "+test=reset",
+      "+test=latency",
+      "+test=edges",
+      "+test=review",
+      "+test=saturation",
+      "+test=lock"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,130 @@
+nembus-aoa verification
+=======================
+
+The top-level testbench ``aoa_tb`` drives one ``nembus_aoa`` instance, named ``dut``,
+and checks it against a reference model written from nembus-aoa interface alone. The
+model is the package ``aoa_model_pkg`` in ``model/aoa_model.sv``. At every rising edge
+it is given exactly the port values that the DUT samples at that edge, so its pilot
+loop, dwell controller, dwell sums and fit run in step with the design's and agree with
+it bit for bit. The bench never looks inside the DUT.
+
+Checks
+------
+
+Where the interface gives an edge, the bench checks that edge. Where it leaves the
+timing free, as for the fit's latency, the bench checks order and content instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - port
+     - check
+   * - ``sout_*``
+     - every cycle, the word sampled one edge earlier, with the hop count decremented
+       on packets, in reset and memory test too
+   * - ``res_*``
+     - words are grouped from ``res_first`` and each group of four is compared with
+       the model's fit, in order. A word shown while ``res_ready`` is low must stay
+       unchanged, ``res_first`` must be high on the header alone, and ``res_valid``
+       must be low in reset, in memory test and in the release cycles
+   * - ``mbist_rdata``
+     - after every BIST read, from the third edge after the read until the next read
+
+Three rules keep the comparison exact where the interface allows more than one
+outcome:
+
+* A fit starts some cycles after dwell 31 ends. The model decides between fit and
+  overrun, and takes the header's counts, 64 edges after that end. A run fails if a
+  count changes inside that window or the previous fit ended in it, because the design
+  could then differ from the model without a fault. The lock bit is compared only when
+  the lock state holds over the window.
+* A coefficient row written during a fit may or may not be seen by that fit. The model
+  accepts every combination of the rows changed during the fit. Rows written with
+  their old value add nothing.
+* The delay line reads zero until it has wrapped, and a change of ``DELAY`` may repeat
+  or skip one sample. The bench holds ``sum_data`` at zero for 600 cycles after every
+  reset or memory test and around every ``DELAY`` change, so both are invisible.
+
+Runs
+----
+
+A run is chosen with ``+test=NAME``, and ``+seed=N`` changes its stimulus (default 1).
+The clock period comes from ``+period_ns``. Each run stops itself with a watchdog and
+ends with ``BENCH PASS`` or ``BENCH FAIL``. The numbers in the last column are the rows
+of nembus-aoa design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - run
+     - what it covers
+     - review case
+   * - workload
+     - Three scans back to back at ``DWELL_LEN`` 512, a sample every cycle and a pilot
+       tone on the beam, with ``res_ready`` always high. It prints
+       ``FIGURE scan_cycles N``, the longest interval between successive header words,
+       and gives the activity for power.
+     - 2, 9
+   * - hops
+     - Coefficient rows, register writes and scan starts at hop counts 0 to 3 and
+       broadcast. Only hop 0 and broadcast packets may act, which the results show.
+       Unknown packet types are forwarded and ignored.
+     - 4
+   * - stalls
+     - ``res_ready`` toggling every cycle, then in random bursts, then held low across
+       the end of the next integration so that it overruns.
+     - 1
+   * - boundary
+     - ``SCANS`` 2 with 32-sample dwells back to back, distinct coefficient rows so that
+       a wrong row shows, gaps inside dwells, and ``DWELL_LEN`` writes of 5 and 1023.
+     - 2, 12
+   * - mbist
+     - Test entered in mid-dwell and in mid-fit. Strobes in the first two cycles and in
+       the first cycle after ``mbist_en`` falls are ignored. Writes and reads of every
+       memory and port, a write and read of one row in one cycle, and reads of the
+       unused selects. On leaving, a packet on the first release edge is lost and a scan
+       start on the second is taken, with a sample right after it.
+     - 3, 5
+   * - reset
+     - ``rst_n`` in mid-traffic with the stream checked throughout. A register write,
+       two coefficient rows and a scan start on the release edges e1 (lost) and e2
+       (taken), and a sample on e3. Coefficient rows survive the reset.
+     - 4, 13
+   * - latency
+     - Phase and amplitude steps and held values on the beam with the loop gains set,
+       and 48-sample dwells. A change in the loop latency or in the pairing of samples
+       with the reference changes the sums.
+     - 8
+   * - edges
+     - A packet with the dwell flag set, ``DELAY`` writes of 0, 50 and 1, ``SCANS`` 0,
+       dwells cut at 20 and 31 samples (dropped) and at 32 (kept), packets and a scan
+       start in mid-dwell, and coefficient rows written during a fit.
+     - 10
+   * - review
+     - Registers written before the scan start and in the gap before dwell 0, dwells
+       dropped in a two-scan integration over a bank that holds old sums, dwell 31
+       dropped, and a reset between the words of a group.
+     - 11, 12, 13, 14
+   * - saturation
+     - ``SUM_SHIFT`` 0 and full-scale samples over three scans, so that rows saturate at
+       24 bits. Then -128 on every receiver and on the beam, coefficient rows of
+       -32768, KP 7 and a ``DELAY`` write of 255.
+     -
+   * - lock
+     - A constant beam on the real axis keeps the loop still, so the lock level settles
+       to a known value, and ``LOCK_LEVEL`` is set at that value and one above it.
+       Coefficients are odd multiples of 128, so fit results often fall exactly half
+       way and test the rounding.
+     -
+
+Not covered
+-----------
+
+The bench cannot reach inside the DUT, so the review's internal figures (five cycles
+from the read register to the NCO, seven round the loop, no fit read and dwell-sum
+access on one bank, no memory access next to a BIST_EN edge) are covered here only by
+their effect on the ports. Holding them directly needs assertions in the RTL. Scan
+shift and capture are checked by the sign-off scripts, not by this bench. The bench
+runs with the planned eight lanes only, since it does not override parameters.
