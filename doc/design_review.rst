@@ -93,8 +93,9 @@ way. The last four rows were found by a second reading of the plan.
        register to the NCO.
      - minor
      - Both figures are stated, and the gains are set for seven.
-     - bench run latency, asserting at most eight cycles from the read register to the
-       NCO and exactly seven round the loop
+     - bench run latency, whose model has exactly five cycles from the read register
+       to the NCO and seven round the loop, so that a cycle more or less in either
+       changes the checked sums after sum-beam steps and tones
    * - 9
      - A scan time measured from the first sample to the last result word reads about
        16,690 cycles, and a scan-start packet for every scan would add a cycle, against
