@@ -5,7 +5,7 @@ include scripts/checks.mk
 
 PD := build/pd
 OPENROAD := openroad -threads 8 -exit
-CI_FUNCTION_CHECKS := lock,design,bench
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: floorplan place check-floorplan check-floorplan-fails picture early
 .DELETE_ON_ERROR:
