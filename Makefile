@@ -155,3 +155,110 @@ $(PD)/picture_routed.inputs: $(PD)/final.def flow/settings.tcl flow/picture_rout
 doc/layout.png: $(PD)/picture_routed.inputs
 	PICTURE_DEF=$(PD)/final.def PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) flow/picture_routed.tcl > $(PD)/picture_routed.log 2>&1 || { tail -n 20 $(PD)/picture_routed.log; exit 1; }
+
+# Hand-off views
+# The abstract, the netlist and the parasitics come from one session on the
+# final database, and each corner's Liberty model from a session of its own with
+# only that corner's libraries. The kit has one extraction model, and each
+# corner's SPEF scales its capacitance as sign-off does (12% up at the slow
+# corner and down at the fast one). The models are written from the functional
+# constraints without their set_driving_cell line, which would otherwise add the
+# clock port's driver to every arc.
+.PHONY: views
+VIEWS := build/views
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift capture
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_fast := 0.88
+
+views: $(VIEWS)/nembus_aoa.lef $(VIEWS)/nembus_aoa.v \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/nembus_aoa_$(corner).lib $(VIEWS)/nembus_aoa_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS)/nembus_aoa_$(mode).sdc)
+
+$(VIEWS)/views.inputs: $(PD)/final.odb flow/settings.tcl flow/views.tcl FORCE
+	$(inputs)
+$(VIEWS)/nembus_aoa.lef $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_nominal.spef &: $(VIEWS)/views.inputs
+	VIEWS_DIR=$(VIEWS) $(PNR) flow/views.tcl > $(VIEWS)/views.log 2>&1 || { tail -n 30 $(VIEWS)/views.log; exit 1; }
+
+$(VIEW_CORNERS:%=$(VIEWS)/nembus_aoa_%.spef): $(VIEWS)/nembus_aoa_%.spef: $(VIEWS)/nembus_aoa_nominal.spef
+	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
+	grep -q '^\*C_UNIT $(SPEF_SCALE_$*) PF$$' $@
+
+$(VIEWS)/work/model.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_CORNERS:%=$(VIEWS)/nembus_aoa_%.lib): $(VIEWS)/nembus_aoa_%.lib: $(VIEWS)/nembus_aoa_%.spef \
+    $(VIEWS)/work/model.sdc $(VIEWS)/views.inputs flow/timing_model.tcl
+	VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$* $(PNR) flow/timing_model.tcl > $(VIEWS)/model_$*.log 2>&1 \
+	    || { tail -n 30 $(VIEWS)/model_$*.log; exit 1; }
+
+$(VIEW_MODES:%=$(VIEWS)/nembus_aoa_%.sdc): $(VIEWS)/nembus_aoa_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Liberty models against the routed block
+# Each corner is timed twice under the same bare conditions, on the routed
+# netlist with that corner's SPEF and on the model, and every port's figures
+# are compared.
+.PHONY: check-views check-views-negative check-abutment check-abutment-negative
+VIEW_CHECKS := build/checks/views
+CHECK_STA = timeout $(CHECK_TIMEOUT) sta -no_splash -threads 2 -exit
+
+$(VIEW_CORNERS:%=$(VIEW_CHECKS)/block_%.txt): $(VIEW_CHECKS)/block_%.txt: $(VIEWS)/nembus_aoa.v \
+    $(VIEWS)/nembus_aoa_%.spef $(VIEWS)/work/model.sdc scripts/port_timing.tcl
+	@mkdir -p $(@D)
+	PORT_CORNER=$* PORT_SDC=$(VIEWS)/work/model.sdc PORT_NETLIST=$(VIEWS)/nembus_aoa.v \
+	    PORT_SPEF=$(VIEWS)/nembus_aoa_$*.spef PORT_TABLE=$@ \
+	    $(CHECK_STA) scripts/port_timing.tcl > $(@:.txt=.log) 2>&1 || { tail -n 5 $(@:.txt=.log); exit 1; }
+
+$(VIEW_CORNERS:%=$(VIEW_CHECKS)/model_%.txt): $(VIEW_CHECKS)/model_%.txt: $(VIEWS)/nembus_aoa_%.lib \
+    $(VIEWS)/work/model.sdc scripts/port_timing.tcl
+	@mkdir -p $(@D)
+	PORT_CORNER=$* PORT_SDC=$(VIEWS)/work/model.sdc PORT_MODEL=$(VIEWS)/nembus_aoa_$*.lib PORT_TABLE=$@ \
+	    $(CHECK_STA) scripts/port_timing.tcl > $(@:.txt=.log) 2>&1 || { tail -n 5 $(@:.txt=.log); exit 1; }
+
+check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/block_$(corner).txt $(VIEW_CHECKS)/model_$(corner).txt) \
+    scripts/check_views.tcl
+	CHECK_TABLES=$(VIEW_CHECKS) CHECK_CORNERS="$(VIEW_CORNERS)" tclsh scripts/check_views.tcl \
+	    > $(VIEW_CHECKS)/check_views.log 2>&1; $(call check_passed,$(VIEW_CHECKS)/check_views.log,PASS views)
+
+# The slow model with the clock-to-output of sout_valid 80 ps late must fail.
+check-views-negative: $(VIEW_CHECKS)/block_slow.txt $(VIEWS)/nembus_aoa_slow.lib tests/cases/late_model_arcs.tcl \
+    scripts/port_timing.tcl scripts/check_views.tcl
+	rm -rf $(VIEW_CHECKS)/late_arc
+	mkdir -p $(VIEW_CHECKS)/late_arc
+	cp $(VIEW_CHECKS)/block_slow.txt $(VIEW_CHECKS)/late_arc/
+	tclsh tests/cases/late_model_arcs.tcl $(VIEWS)/nembus_aoa_slow.lib $(VIEW_CHECKS)/late_arc/nembus_aoa_slow.lib \
+	    sout_valid 0.080
+	PORT_CORNER=slow PORT_SDC=$(VIEWS)/work/model.sdc PORT_MODEL=$(VIEW_CHECKS)/late_arc/nembus_aoa_slow.lib \
+	    PORT_TABLE=$(VIEW_CHECKS)/late_arc/model_slow.txt \
+	    $(CHECK_STA) scripts/port_timing.tcl > $(VIEW_CHECKS)/late_arc/model_slow.log 2>&1
+	CHECK_TABLES=$(VIEW_CHECKS)/late_arc CHECK_CORNERS=slow tclsh scripts/check_views.tcl \
+	    > $(VIEW_CHECKS)/late_arc/check_views.log 2>&1; \
+	    $(call check_failed,$(VIEW_CHECKS)/late_arc/check_views.log,FAIL views: sout_valid delay_max_rise at the slow corner differs by)
+
+# Two abutted instances on the models
+# The pair is timed at each corner with the functional clock, uncertainty and
+# derates, both instances clocked from one source.
+check-abutment: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/nembus_aoa_$(corner).lib) tests/cases/abutted_pair.v \
+    constraints/func.sdc scripts/check_abutment.tcl
+	@mkdir -p $(VIEW_CHECKS)
+	@failed=0; for corner in $(VIEW_CORNERS); do \
+	    ABUT_CORNER=$$corner ABUT_MODEL=$(VIEWS)/nembus_aoa_$$corner.lib ABUT_NETLIST=tests/cases/abutted_pair.v \
+	        ABUT_SDC=constraints/func.sdc $(CHECK_STA) scripts/check_abutment.tcl \
+	        > $(VIEW_CHECKS)/abutment_$$corner.log 2>&1; \
+	    $(call check_passed,$(VIEW_CHECKS)/abutment_$$corner.log,PASS abutment) || failed=1; \
+	done; exit $$failed
+
+# A pair whose stream outputs come 6.5 ns late must fail setup.
+check-abutment-negative: $(VIEWS)/nembus_aoa_slow.lib tests/cases/abutted_pair.v tests/cases/late_model_arcs.tcl \
+    constraints/func.sdc scripts/check_abutment.tcl
+	rm -rf $(VIEW_CHECKS)/late_stream
+	mkdir -p $(VIEW_CHECKS)/late_stream
+	tclsh tests/cases/late_model_arcs.tcl $(VIEWS)/nembus_aoa_slow.lib $(VIEW_CHECKS)/late_stream/nembus_aoa_slow.lib \
+	    'sout_*' 6.5
+	ABUT_CORNER=slow ABUT_MODEL=$(VIEW_CHECKS)/late_stream/nembus_aoa_slow.lib ABUT_NETLIST=tests/cases/abutted_pair.v \
+	    ABUT_SDC=constraints/func.sdc $(CHECK_STA) scripts/check_abutment.tcl \
+	    > $(VIEW_CHECKS)/late_stream/abutment.log 2>&1; \
+	    $(call check_failed,$(VIEW_CHECKS)/late_stream/abutment.log,FAIL abutment: setup slack .* at the slow corner)

@@ -138,36 +138,60 @@ foreach ram [concat $banks $coefficients $delay_line] {
 # wires, and the gap between the banks is left without rows.
 cut_rows -halo_width_x [expr {$bank_gap / 2}] -halo_width_y [expr {2 * $row_height}]
 
+# Rows inside a box (in database units) are removed. A row that crosses the box
+# keeps its parts on either side.
+proc clear_rows {left bottom right top} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right} {
+            continue
+        }
+        lassign [$row getOrigin] row_x row_y
+        set row_name [$row getName]
+        set row_site [$row getSite]
+        set row_orient [$row getOrient]
+        set spacing [$row getSpacing]
+        set row_right [$box xMax]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($left - $row_x) / $spacing}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block $row_name $row_site $row_x $row_y $row_orient HORIZONTAL $west_sites $spacing
+        }
+        set east_x [expr {$row_x + (($right - $row_x + $spacing - 1) / $spacing) * $spacing}]
+        set east_sites [expr {($row_right - $east_x) / $spacing}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${row_name}_east $row_site $east_x $row_y $row_orient HORIZONTAL $east_sites $spacing
+        }
+    }
+}
+
+# Channel at the coefficient memory's west end
+# The 128 test bus wires to and from this memory enter its pin band at that
+# corner, and with cells there global routing overflowed. A strip 30 um wide
+# beside the memory, up to 30 um above its pin edge, is left without rows.
+set channel_width 30.0
+set channel_top [expr {$core_bottom + [height_of $coefficients] + 30.0}]
+clear_rows \
+    [expr {round(($coefficients_left - $channel_width) * $dbu)}] \
+    [expr {round($core_bottom * $dbu)}] \
+    [expr {round($coefficients_left * $dbu)}] \
+    [expr {round($channel_top * $dbu)}]
+
 # Keep-out
 # The process monitor's corner is a hard placement blockage and a routing
-# blockage on Metal1 to Metal4. Rows that reach into it end at its west edge.
+# blockage on Metal1 to Metal4, and has no rows.
 set keepout [list \
     [expr {round(($die_width - $keepout_size) * $dbu)}] \
     [expr {round(($die_height - $keepout_size) * $dbu)}] \
     [expr {round($die_width * $dbu)}] \
     [expr {round($die_height * $dbu)}]]
-lassign $keepout keepout_left keepout_bottom
 odb::dbBlockage_create $block {*}$keepout
 foreach layer {Metal1 Metal2 Metal3 Metal4} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout
 }
 
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $keepout_bottom || [$box xMax] <= $keepout_left} {
-        continue
-    }
-    lassign [$row getOrigin] row_x row_y
-    set row_name [$row getName]
-    set row_site [$row getSite]
-    set row_orient [$row getOrient]
-    set spacing [$row getSpacing]
-    set sites [expr {($keepout_left - $row_x) / $spacing}]
-    odb::dbRow_destroy $row
-    if {$sites > 0} {
-        odb::dbRow_create $block $row_name $row_site $row_x $row_y $row_orient HORIZONTAL $sites $spacing
-    }
-}
+clear_rows {*}$keepout
 
 # Pins
 # Signal pins are 0.2 um wide and reach 0.8 um into the die. Pins on the south
@@ -216,9 +240,16 @@ set stream_middle [expr {round($die_height / 2 / 0.42) * 0.42}]
 place_edge_pins [ports_like {sin_data* sin_valid sin_dwell sin_pkt}] west $stream_middle 0.84 Metal3
 place_edge_pins [ports_like {sout_data* sout_valid sout_dwell sout_pkt}] east $stream_middle 0.84 Metal3
 
+# The south group ends 40 um short of the coefficient memory, clear of the
+# channel beside it.
 set delay_right [expr {$delay_left + [width_of $delay_line]}]
 set south_ports [ports_like {sum_data* rst_n clk mbist_en mbist_sel* mbist_addr* mbist_we mbist_re mbist_wdata* mbist_rdata*}]
-place_edge_pins $south_ports south [expr {($delay_right + $coefficients_left) / 2}] 0.96 {Metal2 Metal4}
+set south_span [expr {([llength $south_ports] - 1) * 0.96}]
+set south_center [expr {$coefficients_left - 40.0 - $south_span / 2}]
+if {$south_center - $south_span / 2 < $delay_right} {
+    error "floorplan: the south pins do not fit between the delay line and the coefficient memory"
+}
+place_edge_pins $south_ports south $south_center 0.96 {Metal2 Metal4}
 
 set scan_ports [ports_like {scan_en test_mode scan_in* scan_out*}]
 place_edge_pins $scan_ports south [expr {($core_left + $delay_left) / 2}] 0.96 {Metal2 Metal4}

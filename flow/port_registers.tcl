@@ -53,6 +53,18 @@ proc register_before {net} {
 # would pull these registers towards their loads, so each is put on the free
 # site nearest its pin and held there through global placement. The clock, the
 # scan ports, test_mode and res_ready have no register at their pins.
+#
+# The 128 test bus data registers are stacked around a height 30 um above the
+# coefficient memory's pin edge instead. Stacked from their pins they ended level
+# with that edge, and their wires to the memory crowded the first tracks above
+# it, where global routing overflowed. Their port paths take up to about 200 um
+# of wire, well inside the 4.1 ns budget.
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_1P_256x64_* [[$inst getMaster] getName]]} {
+        set test_bus_y [expr {[[$inst getBBox] yMax] + 30 * $dbu}]
+    }
+}
+
 set anchors {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -61,6 +73,9 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL"} continue
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[string match mbist_wdata* $name] || [string match mbist_rdata* $name]} {
+        lset point 1 $test_bus_y
+    }
     if {[$bterm getIoType] eq "INPUT"} {
         set registers [registers_after $net]
     } else {

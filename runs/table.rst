@@ -41,3 +41,11 @@ RAMs without fill.
      - 16
      - 0
      - 834,480
+   * - ``route_congestion``, channel, pins and test bus registers moved
+     - GDS, sign-off subset passed (slack, clocks)
+     - 0 (worst +1.359)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 834,208
