@@ -1,5 +1,8 @@
 # nembus_aoa: synthesis, layout and checks
 
+# Every result, from the committed files
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include scripts/checks.mk
 
@@ -262,3 +265,23 @@ check-abutment-negative: $(VIEWS)/nembus_aoa_slow.lib tests/cases/abutted_pair.v
 	    ABUT_SDC=constraints/func.sdc $(CHECK_STA) scripts/check_abutment.tcl \
 	    > $(VIEW_CHECKS)/late_stream/abutment.log 2>&1; \
 	    $(call check_failed,$(VIEW_CHECKS)/late_stream/abutment.log,FAIL abutment: setup slack .* at the slow corner)
+
+# Every result and the whole sign-off
+.PHONY: all signoff signoff-checks
+all: synth gds views picture picture-routed
+
+SIGNOFF_CHECKS := check-floorplan check-xcheck check-xcheck-netlist check-scan check-clock-tree \
+    check-utilisation check-stream-pins check-views check-abutment
+
+# The own checks read the routed block and its views here.
+FINAL_CHECK_INPUTS := XCHECK_NETLIST=$(PD)/final.v SCAN_NETLIST=$(PD)/final.v \
+    CLOCK_DEF=$(PD)/final.def CLOCK_SPEF_SLOW=$(VIEWS)/nembus_aoa_slow.spef CLOCK_SPEF_FAST=$(VIEWS)/nembus_aoa_fast.spef \
+    PINS_DEF=$(PD)/final.def PINS_LEF=$(VIEWS)/nembus_aoa.lef
+
+signoff-checks: all
+	@for step in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step $(FINAL_CHECK_INPUTS) || { echo "signoff: own check $$step failed"; exit 1; }; \
+	done
+
+signoff: signoff-checks
+	signoff run signoff/nembus_aoa.toml -j 8

@@ -51,8 +51,10 @@ three fit terms. They leave on the north edge as four result words.
 Units
 -----
 
-The estimated cell counts below are the plan's, about 32,000 in all. The first
-synthesis counts every unit and replaces them.
+The plan estimated about 32,000 cells. The first synthesis, with ``LANES`` = 8, gave
+29,357: lanes 15,812, pilot loop 3,130, fit engine 6,653 and the rest 3,762. Eight
+lanes is the largest count that the specification accepts, so it stays. The RTL
+supports ``LANES`` of 4 and 8, where every lane serves one or two receivers.
 
 .. list-table::
    :header-rows: 1
@@ -389,9 +391,12 @@ port, the scan ports included, has 10 ns, a quarter of the period. The path from
 ``rst_n`` to the synchroniser is bounded to 4.0 ns in ``func`` and is not checked for
 hold.
 
-Every port that is not a clock has a register within a few microns of its pin, so the
-port paths are short and the Liberty models stay simple. The one exception is
-``res_ready``, which reaches the load enable of the 34 result registers. That path has
+Every port that is not a clock has a buffer at its pin and a register close behind
+it, so the port paths are short and the Liberty models stay simple. The test bus's 128
+data registers are the farthest, up to about 200 um from their pins. They are placed
+along the coefficient memory's pin edge to keep its west corner free for routing, and
+their 4.1 ns budget leaves ample slack. The one exception is ``res_ready``, which
+reaches the load enable of the 34 result registers. That path has
 7.518 - 3.4 - 0.23 = 3.89 ns, less setup, for the pin, its buffer tree and the
 multiplexers.
 
@@ -494,31 +499,37 @@ Outline
 
 The outline is a rectangle near 3:2, long east-west, at 53% utilisation. Utilisation
 here is standard-cell and macro area over the core area less the keep-out, measured at
-global placement with the scan flops in. The figures below are the plan's estimate and
-the first synthesis replaces the cell area. The outline is frozen at RTL freeze.
+global placement with the scan flops in. The plan estimated 32,000 cells at about
+17 um2 each and a die near 1,560 x 1,040 um. The first synthesis set the figures
+below, and the outline was frozen at them with the RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area
-   * - 32,000 cells at about 17 um2 each (a scan flop is 64 um2, a NAND2 7.3 um2)
-     - 544,000 um2 (estimate)
+   * - 29,357 standard cells of the first synthesis
+     - 436,878 um2
+   * - scan flops in place of plain flops (3,994)
+     - 57,974 um2 more
    * - four macros
-     - 292,400 um2
-   * - total
-     - 836,400 um2
+     - 292,401 um2
+   * - total at global placement
+     - 787,253 um2
    * - core at 53%
-     - 1,578,000 um2
-   * - keep-out
-     - 14,400 um2
+     - 1,485,383 um2
+   * - keep-out inside the core
+     - 13,500 um2
    * - core with keep-out
-     - 1,592,400 um2
+     - 1,498,883 um2
 
-At 3:2 the core is about 1,545 x 1,030 um. With a narrow inset and rounding to the
-rows and sites, the die is planned at 1,560 x 1,040 um (estimate). The placed design
-must read between 52% and 54% by the definition above. The sign-off report counts the
-keep-out in the core and reads about half a point lower.
+The core width is the square root of 1.5 times that area, rounded up to whole sites,
+and its height follows, rounded up to whole rows. That gives a core of 1,499.52 x
+1,001.70 um. The core is inset from the die by eight sites at the west and east and by
+one row at the north and south, so the frozen die is 1,507.20 x 1,009.26 um (1.49:1,
+1.521 mm2). The placed design reads 52.88% at global placement by the definition above.
+The sign-off report counts the keep-out and the repair cells in its own figure and
+reads higher.
 
 Placement
 ~~~~~~~~~

@@ -50,18 +50,23 @@ foreach inst [$block getInsts] {
 #   core area = (cells + scan flops + RAMs) / 0.53 + keep-out inside the core
 #   width     = sqrt(1.5 * core area), height = width / 1.5
 #
-# Both are then rounded up to whole sites and rows. The run log prints the
-# figures of the netlist at hand.
+# Both are then rounded up to whole sites and rows. The first synthesis gave
+# 436,878 um2 of cells, 57,974 um2 more for the scan flops and 292,401 um2 of
+# RAMs, hence a core of 1499.52 x 1001.70 um. The outline was frozen at those
+# figures with the RTL, so the run log only prints what the netlist at hand
+# would ask for.
 set margin_x [expr {8 * $site_width}]
 set margin_y $row_height
 set keepout_core [expr {($keepout_size - $margin_x) * ($keepout_size - $margin_y)}]
 set needed [expr {($cell_area + $scan_area + $ram_area) / $target_utilization + $keepout_core}]
-set core_width [expr {ceil(sqrt(1.5 * $needed) / $site_width) * $site_width}]
-set core_height [expr {ceil($needed / $core_width / $row_height) * $row_height}]
+set core_width 1499.52
+set core_height 1001.70
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "outline: cells %.0f um2, scan %.0f um2, RAMs %.0f um2, keep-out in core %.0f um2" \
     $cell_area $scan_area $ram_area $keepout_core]
+puts [format "outline: this netlist asks for %.0f um2 of core at 53%%, the frozen core has %.0f um2" \
+    $needed [expr {$core_width * $core_height}]]
 puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan \
