@@ -17,6 +17,14 @@ RAMs without fill.
      - overflow
      - DRC count
      - area (um2)
+   * - ``synth_first``, first synthesis, ideal clock, no repair
+     - synthesis
+     - -0.80
+     - -59.3
+     - not timed
+     - not placed
+     - not routed
+     - 729,118
    * - placement (``build/pd/4_place``), ideal clock
      - placement
      - 0 (worst +0.75)
