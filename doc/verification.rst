@@ -115,6 +115,7 @@ of nembus-aoa design review.
    * - lock
      - A constant beam on the real axis keeps the loop still, so the lock level settles
        to a known value, and ``LOCK_LEVEL`` is set at that value and one above it.
+       The run fails unless the header's lock bit has been compared both low and high.
        Coefficients are odd multiples of 128, so fit results often fall exactly half
        way and test the rounding.
      -
@@ -128,3 +129,48 @@ access on one bank, no memory access next to a BIST_EN edge) are covered here on
 their effect on the ports. Holding them directly needs assertions in the RTL. Scan
 shift and capture are checked by the sign-off scripts, not by this bench. The bench
 runs with the planned eight lanes only, since it does not override parameters.
+
+Five mutants of the sign-off draw survive every run. None of them changes anything that
+nembus-aoa interface specifies at the ports, so no run can catch them. The numbers are
+those of the default draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - mutant
+     - change
+     - why no port shows it
+   * - 13
+     - The reference register loads 0x20 instead of zero while memory test holds the
+       logic.
+     - The reference feeds only the mixer and the lanes. After test the delay line's
+       read register is zero until it wraps, and the mixer multiplies zero. With edge y
+       the first edge that samples ``mbist_en`` low, a scan start is taken at y+2 at the
+       earliest. The first sample that can reach a lane is then sampled at y+3, and by
+       that edge the reference register holds zero again.
+   * - 15
+     - The value of the header's lock bit is inverted on its way to its register, so
+       the bit is inverted at the fit's start and toggles at every later edge of the fit
+       engine's gated clock.
+     - A fit always takes 1,047 gated edges after its start, because a wait for a
+       coefficient write closes the gate instead of adding an edge. The count is odd, and
+       the bit is back at the value taken at the start before the header is loaded. The
+       lock run compares that value both low and high. The only difference is on
+       ``res_data`` while ``res_valid`` is low, which the interface leaves free.
+   * - 24
+     - The fit reads each sums row twice, in the first and third cycle of its four.
+     - The second read returns the same row of the same bank, which no add writes
+       during a fit.
+   * - 93
+     - The read enable of sums bank 1 is high with every access of the dwell-sum adds,
+       and each write to that bank also reads.
+     - The RAM then returns the row it has just written. That value sits in the read
+       register between the use of one row's read and the arrival of the next, so no
+       add and no fit uses it.
+   * - 96
+     - The CORDIC's start registers load at every gated edge instead of only at the
+       last cycle of each subarray.
+     - They are used only in the first cycle of a subarray. The gated edge before it is
+       always the last cycle of the previous subarray, or a start, clear or reset edge
+       after which the data is marked empty.
