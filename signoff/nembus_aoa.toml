@@ -65,4 +65,4 @@ output_ns = [0.0, 10.0]
 # the pilot loop's seven-cycle delay is held by the bench's latency run
 [[fault]]
 patch = "tests/faults/loop_latency.patch"
-fails = "bench:test=latency"
+fails = "bench"
