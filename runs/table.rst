@@ -57,3 +57,11 @@ RAMs without fill.
      - 0
      - 0
      - 834,208
+   * - ``signoff-1``, whole sign-off of the layout of 9518264
+     - sign-off, all checks but the planted fault passed
+     - 0 (worst +1.359)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 834,208
