@@ -435,8 +435,11 @@ Clock tree
 ~~~~~~~~~~
 
 Insertion delay must stay within 2.7 ns and skew within 0.6 ns at every flop and
-memory clock pin, so that abutted instances meet each other. A tree from a clock pin
-near the middle of the south edge is expected to reach about 2.0 to 2.6 ns (estimate).
+memory clock pin, so that abutted instances meet each other. The plan expected about
+2.0 to 2.6 ns from a clock pin near the middle of the south edge. The routed tree, with
+leaves of at most eight pins and a skew bound of 0.3 ns, reaches 1.0 to 1.36 ns at the
+slow corner and 0.41 to 0.56 ns at the fast corner (own clock-tree check, signoff-1
+layout). The RAM clock pins are the earliest sinks, which helps their hold.
 
 Sizes and margins
 -----------------
