@@ -65,3 +65,11 @@ RAMs without fill.
      - 0
      - 0
      - 834,208
+   * - ``signoff-2``, make signoff at 3246bed, same layout
+     - sign-off, SIGNOFF PASS
+     - 0 (worst +1.359)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 834,208
