@@ -202,9 +202,10 @@ instances sit in a row, the chip's TopMetal2 straps can run east-west over all f
 and connect to every TopMetal1 strap that they cross. Those crossings are the block's
 feed points.
 
-The block meets its 3% static IR drop per rail from those feed points down, assuming
-at least one ``VDD`` and one ``VSS`` TopMetal2 strap in every 200 um of its height.
-The chip's drop down to the crossings adds to it and must fit in the chip's own share.
+The block's own drop is 0.11% of the supply when every TopMetal1 strap is fed along
+its length (run signoff-1), and about 0.03 mV more with at least one ``VDD`` and one
+``VSS`` TopMetal2 strap in every 200 um of its height (estimate). The chip's drop down
+to the crossings adds to it and must fit in the chip's own share of the 3%.
 
 Keep-out
 --------

@@ -610,19 +610,23 @@ cut at its edge. Metal5 and TopMetal1 may cross it.
 Layers and power
 ~~~~~~~~~~~~~~~~
 
-Signals route on Metal1 to Metal5. The power grid is the Metal1 rails, Metal5
-horizontal straps that also cross the memories' Metal4 supply pins, and TopMetal1
-vertical straps, which are the block's supply pins (``VDD``, ``VSS``). TopMetal2
-belongs to the chip.
+Signals route on Metal1 to Metal5. The power grid is the Metal1 rails and TopMetal1
+vertical straps (2.2 um wide at a 76.8 um pitch), which are the block's supply pins
+(``VDD``, ``VSS``) and reach the rails through via stacks. Metal5 horizontal straps lie
+over the four memories and cross their Metal4 supply pins. Over the standard cells
+Metal5 straps would run parallel to the rails and add nothing. TopMetal2 belongs to the
+chip.
 
 Static IR drop must stay within 3% of the 1.20 V supply on each rail, 36 mV on ``VDD``
 and 36 mV on ``VSS``. The drops of the block and of the chip add, and we share the
-limit between the levels at the chip's TopMetal2 straps. The block's 3% is measured
-from feed points where its TopMetal1 straps cross those straps, down to every cell and
-macro pin. The chip's grid down to the crossings takes a separate share of the chip's
-budget. For the block's analysis we assume one ``VDD`` and one ``VSS`` TopMetal2 strap
-in every 200 um of height, five of each across the block, and the chip must provide at
-least these.
+limit between the levels at the chip's TopMetal2 straps: the block's share is measured
+from its TopMetal1 straps down to every cell and macro pin, and the chip's grid down to
+the straps takes a separate share of the chip's budget. The sign-off command feeds each
+rail over the whole length of its TopMetal1 straps and reads 0.11% (1.3 mV at 44.4 mW,
+run signoff-1). If the chip instead contacts the straps only where one ``VDD`` and one
+``VSS`` TopMetal2 strap cross them in every 200 um of height, each strap carries about
+0.65 mA over at most 100 um to a contact, and TopMetal1's 0.021 ohm per square adds
+about 0.03 mV (estimate). The chip must provide at least these straps.
 
 Targets
 -------
