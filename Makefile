@@ -100,8 +100,11 @@ ci:
 	done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
+# With several cores the sign-off command's mutant runner was seen to fail to
+# start a bench run ("Text file busy") while another tool loaded the machine, so
+# CI gives it one core. That takes about nine minutes.
 ci-function:
-	signoff run signoff/nembus_aoa.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_function -j 8
+	signoff run signoff/nembus_aoa.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_function -j 1
 
 ci-eqcheck: $(PD)/4_place.odb
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PD)/4_place.v EQ_DIR=build/eqcheck_place
