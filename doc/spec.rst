@@ -237,7 +237,7 @@ Every memory, clock gate and synchroniser stands in a wrapper of its own.
    * - ``aoa_clock_gate``
      - ``sg13g2_slgcp_1``, with ``test_mode`` on its test enable
    * - ``aoa_reset_sync``
-     - two flops, bypassed while ``test_mode`` is high
+     - two flops, and ``sg13g2_mux2_1`` to bypass them while ``test_mode`` is high
 
 In the memory wrappers ``A_DLY`` and ``B_DLY`` are tied high, the bit masks are all
 ones, ``BIST_CLK`` is ``clk`` and ``VDDARRAY`` joins ``VDD``. The registers that drive
@@ -301,6 +301,13 @@ is given in nembus-aoa interface, section Reset.
 ``rst_n`` asserts asynchronously and releases through ``aoa_reset_sync``. In the test
 modes ``test_mode`` opens every clock gate and bypasses the synchroniser, which gives
 the tester direct control of the reset.
+
+Every register with an asynchronous reset clears to 0, because the kit has no usable
+flop with a set pin and the equivalence check cannot pair a flop that holds the
+complement. The configuration registers are stored XOR their reset values, and the
+dwell index and the fit's sequence number are kept as counts of the next dwell and the
+next fit. The synchroniser's bypass is a kit multiplexer cell, not gates, to avoid a
+pulse on the reset when ``test_mode`` and an input change together.
 
 .. list-table::
    :header-rows: 1

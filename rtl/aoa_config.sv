@@ -58,6 +58,14 @@ module aoa_config (
   settings_t staged_next;
   settings_t active;
 
+  // Both copies are stored XOR their reset values and clear to 0, because the kit's
+  // only flop with a set pin is a scan cell that synthesis may not use.
+  settings_t staged_stored;
+  settings_t active_stored;
+
+  assign staged = staged_stored ^ RESET_SETTINGS;
+  assign active = active_stored ^ RESET_SETTINGS;
+
   // Written values, clamped to their ranges
   logic [7:0] delay_value;
   logic [9:0] dwell_len_value;
@@ -120,15 +128,15 @@ module aoa_config (
   // Staged and active copies
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
-      staged <= RESET_SETTINGS;
-      active <= RESET_SETTINGS;
+      staged_stored <= '0;
+      active_stored <= '0;
     end else if (test_hold) begin
-      staged <= RESET_SETTINGS;
-      active <= RESET_SETTINGS;
+      staged_stored <= '0;
+      active_stored <= '0;
     end else begin
-      staged <= staged_next;
+      staged_stored <= staged_next ^ RESET_SETTINGS;
       if (cfg_load || !scans_running) begin
-        active <= staged_next;
+        active_stored <= staged_next ^ RESET_SETTINGS;
       end
     end
   end

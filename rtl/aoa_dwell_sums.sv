@@ -54,6 +54,7 @@ module aoa_dwell_sums (
   logic [9:0] sample_count;
   logic [9:0] dwell_len;
   logic [3:0] dwell_shift;
+  logic [4:0] next_dwell;
   logic [4:0] dwell_index;
   logic [3:0] scan_count;
   logic       scan_last;
@@ -79,7 +80,9 @@ module aoa_dwell_sums (
   assign dwell_done = dwell_sample && dwell_full;
   assign scan_final = scan_count + 4'd1 >= cfg_scans;
 
-  // The next dwell is dwell 0 when the index stands at 31, which is also its reset value
+  // The register counts the next dwell and clears to 0. The index of the dwell in
+  // progress then stands at 31 after reset, and the next dwell is dwell 0.
+  assign dwell_index = next_dwell - 5'd1;
   assign cfg_load = dwell_start && dwell_index == 5'd31 && !test_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -89,7 +92,7 @@ module aoa_dwell_sums (
       sample_count <= 10'd0;
       dwell_len <= 10'd0;
       dwell_shift <= 4'd0;
-      dwell_index <= 5'd31;
+      next_dwell <= 5'd0;
       scan_count <= 4'd0;
       scan_last <= 1'b0;
       done_dwell <= 5'd0;
@@ -104,7 +107,7 @@ module aoa_dwell_sums (
       sample_count <= 10'd0;
       dwell_len <= 10'd0;
       dwell_shift <= 4'd0;
-      dwell_index <= 5'd31;
+      next_dwell <= 5'd0;
       scan_count <= 4'd0;
       scan_last <= 1'b0;
       done_dwell <= 5'd0;
@@ -130,7 +133,7 @@ module aoa_dwell_sums (
         sample_count <= 10'd1;
         dwell_len <= cfg_dwell_len_now;
         dwell_shift <= cfg_sum_shift_now;
-        dwell_index <= dwell_index + 5'd1;
+        next_dwell <= next_dwell + 5'd1;
       end else if (dwell_sample) begin
         in_dwell <= !dwell_full;
         sample_count <= sample_count + 10'd1;

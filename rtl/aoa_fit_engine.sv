@@ -70,31 +70,35 @@ module aoa_fit_engine (
     .gated_clk   (gated_clk)
   );
 
-  // Header fields, taken at the start
+  // Header fields, taken at the start. The register counts the next fit and clears
+  // to 0, and the header shows the number of the fit in progress.
+  logic [7:0] next_sequence;
   logic [7:0] sequence_number;
   logic       header_lock;
   logic [7:0] header_overrun;
   logic [7:0] header_drop;
 
+  assign sequence_number = next_sequence - 8'd1;
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
       tick <= 11'd0;
-      sequence_number <= 8'hff;
+      next_sequence <= 8'd0;
       header_lock <= 1'b0;
       header_overrun <= 8'd0;
       header_drop <= 8'd0;
     end else if (test_hold) begin
       run <= 1'b0;
       tick <= 11'd0;
-      sequence_number <= 8'hff;
+      next_sequence <= 8'd0;
       header_lock <= 1'b0;
       header_overrun <= 8'd0;
       header_drop <= 8'd0;
     end else if (fit_start) begin
       run <= 1'b1;
       tick <= 11'd0;
-      sequence_number <= sequence_number + 8'd1;
+      next_sequence <= next_sequence + 8'd1;
       header_lock <= locked;
       header_overrun <= overrun_count;
       header_drop <= drop_count;

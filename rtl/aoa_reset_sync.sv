@@ -19,7 +19,14 @@ module aoa_reset_sync (
     end
   end
 
-  // Scan needs the reset pin to reach every flop directly
-  assign rst_sync_n = test_mode ? rst_n : second_stage;
+  // Scan needs the reset pin to reach every flop directly. The bypass is a kit
+  // multiplexer cell, because one built of gates could pulse the reset when
+  // test_mode and an input change together.
+  sg13g2_mux2_1 u_bypass (
+    .X  (rst_sync_n),
+    .A0 (second_stage),
+    .A1 (rst_n),
+    .S  (test_mode)
+  );
 
 endmodule

@@ -14,6 +14,11 @@ module aoa_reset_sync (
     second_stage <= first_stage;
   end
 
-  assign rst_sync_n = test_mode ? rst_n : second_stage;
+  sg13g2_mux2_1 u_bypass (
+    .X  (rst_sync_n),
+    .A0 (second_stage),
+    .A1 (rst_n),
+    .S  (test_mode)
+  );
 
 endmodule
