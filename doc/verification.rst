@@ -141,6 +141,13 @@ those of the default draw.
    * - mutant
      - change
      - why no port shows it
+   * - 6
+     - The configuration registers' clock gate is open at every edge.
+     - Without a write the staged copy loads its own value. The active copy loads only
+       at a dwell 0 start or while no scan runs, and while no scan runs both copies
+       hold the same values, because both clear together and every write reaches both.
+       The sign-off's prover proved it equivalent before these registers were stored
+       XOR their reset values, and now runs out of its time limit.
    * - 13
      - The reference register loads 0x20 instead of zero while memory test holds the
        logic.
@@ -158,7 +165,7 @@ those of the default draw.
        the bit is back at the value taken at the start before the header is loaded. The
        lock run compares that value both low and high. The only difference is on
        ``res_data`` while ``res_valid`` is low, which the interface leaves free.
-   * - 24
+   * - 25
      - The fit reads each sums row twice, in the first and third cycle of its four.
      - The second read returns the same row of the same bank, which no add writes
        during a fit.
@@ -168,9 +175,3 @@ those of the default draw.
      - The RAM then returns the row it has just written. That value sits in the read
        register between the use of one row's read and the arrival of the next, so no
        add and no fit uses it.
-   * - 96
-     - The CORDIC's start registers load at every gated edge instead of only at the
-       last cycle of each subarray.
-     - They are used only in the first cycle of a subarray. The gated edge before it is
-       always the last cycle of the previous subarray, or a start, clear or reset edge
-       after which the data is marked empty.

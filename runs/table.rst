@@ -73,3 +73,11 @@ RAMs without fill.
      - 0
      - 0
      - 834,208
+   * - ``glitch_guard``, registers clear to 0 and the bypass on a kit cell
+     - GDS, sign-off subsets passed (function, timing, equivalence)
+     - 0 (worst +1.305)
+     - 0
+     - +0.067
+     - 0
+     - 0 router violations, DRC not run
+     - 833,633
