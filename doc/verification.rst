@@ -130,9 +130,12 @@ their effect on the ports. Holding them directly needs assertions in the RTL. Sc
 shift and capture are checked by the sign-off scripts, not by this bench. The bench
 runs with the planned eight lanes only, since it does not override parameters.
 
-Five mutants of the sign-off draw survive every run. None of them changes anything that
+The mutants below survive the sign-off draw. None of them changes anything that
 nembus-aoa interface specifies at the ports, so no run can catch them. The numbers are
-those of the default draw.
+those of the default draw. Mutant 6 survives only in some whole runs: its proof ends
+near the prover's time limit, so it was a survivor in the run recorded as
+``glitch_guard`` (26 of 30 caught) and was proved and replaced in ``signoff-3`` (27 of
+30).
 
 .. list-table::
    :header-rows: 1

@@ -81,3 +81,11 @@ RAMs without fill.
      - 0
      - 0 router violations, DRC not run
      - 833,633
+   * - ``signoff-3``, make signoff at 99b8a45, after the reset change
+     - sign-off, SIGNOFF PASS
+     - 0 (worst +1.305)
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 833,633
