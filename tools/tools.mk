@@ -15,7 +15,7 @@ SYNTH_THREADS ?= 4
 SYNTH_NETLIST := $(SYNTH_DIR)/nembus_aoa.v
 SYNTH_SDC := $(SYNTH_DIR)/nembus_aoa.sdc
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence eqcheck
 
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
@@ -31,13 +31,15 @@ $(SYNTH_SDC): constraints/func.sdc
 
 # equivalence of a netlist with the RTL, by default the synthesized one
 EQ_NETLIST ?= $(SYNTH_NETLIST)
-EQ_DIR ?= build/eqcheck
+EQ_DIR ?= build/equivalence
 EQ_THREADS ?= 4
 EQ_WALL_S ?= 3600
 
 # The checker refuses inputs in its working folder and paths through links,
 # so it runs in the real folder with its inputs copied one level below.
-eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.yaml
+# The target is named after the step; the old name stays for one change.
+eqcheck: equivalence
+equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.yaml
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top nembus_aoa -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) \
