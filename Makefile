@@ -88,11 +88,11 @@ early: $(PD)/4_place.odb
 # The function checks, the flow through placement, equivalence of the placed
 # netlist, the early constraint check, and the floorplan and own checks with
 # their bad inputs. Each step stops the run when it fails.
-CI_STEPS := ci-function place ci-eqcheck early check-floorplan check-floorplan-fails \
+CI_STEPS := ci-function place ci-equivalence early check-floorplan check-floorplan-fails \
     check-xcheck check-xcheck-negative check-scan check-scan-negative \
     check-utilisation check-utilisation-negative check-stream-pins check-stream-pins-negative
 
-.PHONY: ci ci-function ci-eqcheck
+.PHONY: ci ci-function ci-equivalence
 ci:
 	@for step in $(CI_STEPS); do \
 	    $(MAKE) --no-print-directory $$step || { echo "ci: step $$step failed"; exit 1; }; \
@@ -106,8 +106,8 @@ ci:
 ci-function:
 	signoff run signoff/nembus_aoa.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_function -j 1
 
-ci-eqcheck: $(PD)/4_place.odb
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PD)/4_place.v EQ_DIR=build/eqcheck_place
+ci-equivalence: $(PD)/4_place.odb
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PD)/4_place.v EQ_DIR=build/equivalence_place
 
 # Clock tree, routing and the final layout
 .PHONY: cts route final gds picture-routed
