@@ -15,7 +15,7 @@ SYNTH_THREADS ?= 4
 SYNTH_NETLIST := $(SYNTH_DIR)/nembus_aoa.v
 SYNTH_SDC := $(SYNTH_DIR)/nembus_aoa.sdc
 
-.PHONY: synth equivalence eqcheck
+.PHONY: synth equivalence
 
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
@@ -37,8 +37,6 @@ EQ_WALL_S ?= 3600
 
 # The checker refuses inputs in its working folder and paths through links,
 # so it runs in the real folder with its inputs copied one level below.
-# The target is named after the step; the old name stays for one change.
-eqcheck: equivalence
 equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.yaml
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
