@@ -177,13 +177,16 @@ VIEW_MODES := func shift capture
 SPEF_SCALE_slow := 1.12
 SPEF_SCALE_fast := 0.88
 
+include flow/handoff_lef.mk flow/handoff_sdc.mk
+
 views: $(VIEWS)/nembus_aoa.lef $(VIEWS)/nembus_aoa.v \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/nembus_aoa_$(corner).lib $(VIEWS)/nembus_aoa_$(corner).spef) \
-    $(foreach mode,$(VIEW_MODES),$(VIEWS)/nembus_aoa_$(mode).sdc)
+    $(HANDOFF_SDCS)
 
 $(VIEWS)/views.inputs: $(PD)/final.odb flow/settings.tcl flow/views.tcl FORCE
 	$(inputs)
-$(VIEWS)/nembus_aoa.lef $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_nominal.spef &: $(VIEWS)/views.inputs
+$(VIEWS)/work/abstract.lef $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_nominal.spef &: $(VIEWS)/views.inputs
+	@mkdir -p $(VIEWS)/work
 	VIEWS_DIR=$(VIEWS) $(PNR) flow/views.tcl > $(VIEWS)/views.log 2>&1 || { tail -n 30 $(VIEWS)/views.log; exit 1; }
 
 $(VIEW_CORNERS:%=$(VIEWS)/nembus_aoa_%.spef): $(VIEWS)/nembus_aoa_%.spef: $(VIEWS)/nembus_aoa_nominal.spef
@@ -198,10 +201,6 @@ $(VIEW_CORNERS:%=$(VIEWS)/nembus_aoa_%.lib): $(VIEWS)/nembus_aoa_%.lib: $(VIEWS)
     $(VIEWS)/work/model.sdc $(VIEWS)/views.inputs flow/timing_model.tcl
 	VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$* $(PNR) flow/timing_model.tcl > $(VIEWS)/model_$*.log 2>&1 \
 	    || { tail -n 30 $(VIEWS)/model_$*.log; exit 1; }
-
-$(VIEW_MODES:%=$(VIEWS)/nembus_aoa_%.sdc): $(VIEWS)/nembus_aoa_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
 
 # Liberty models against the routed block
 # Each corner is timed twice under the same bare conditions, on the routed

@@ -28,4 +28,4 @@ foreach obstruction [$block getObstructions] {
         odb::dbObstruction_destroy $obstruction
     }
 }
-write_abstract_lef $views/nembus_aoa.lef
+write_abstract_lef $views/work/abstract.lef
