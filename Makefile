@@ -164,23 +164,24 @@ doc/layout.png: $(PD)/picture_routed.inputs
 
 # Hand-off views
 # The abstract, the netlist and the parasitics come from one session on the
-# final database, and each corner's Liberty model from a session of its own with
-# only that corner's libraries. The kit has one extraction model, and each
-# corner's SPEF scales its capacitance as sign-off does (12% up at the slow
-# corner and down at the fast one). The models are written from the functional
-# constraints without their set_driving_cell line, which would otherwise add the
-# clock port's driver to every arc.
+# final database, and each Liberty model from a session of its own with only its
+# corner's libraries. The kit has one extraction model, and each corner's SPEF
+# scales its capacitance as sign-off does (12% up at the slow corner and down at
+# the fast one). There is a model for every mode and corner, written from the
+# mode's constraints without their set_driving_cell line, which would otherwise
+# add the clock port's driver to every arc.
 .PHONY: views
 VIEWS := build/views
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift capture
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
 SPEF_SCALE_slow := 1.12
 SPEF_SCALE_fast := 0.88
 
 include flow/handoff_lef.mk flow/handoff_sdc.mk
 
 views: $(VIEWS)/nembus_aoa.lef $(VIEWS)/nembus_aoa.v \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/nembus_aoa_$(corner).lib $(VIEWS)/nembus_aoa_$(corner).spef) \
+    $(VIEW_MODELS:%=$(VIEWS)/nembus_aoa_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/nembus_aoa_%.spef) \
     $(HANDOFF_SDCS)
 
 $(VIEWS)/views.inputs: $(PD)/final.odb flow/settings.tcl flow/views.tcl FORCE
@@ -193,77 +194,92 @@ $(VIEW_CORNERS:%=$(VIEWS)/nembus_aoa_%.spef): $(VIEWS)/nembus_aoa_%.spef: $(VIEW
 	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
 	grep -q '^\*C_UNIT $(SPEF_SCALE_$*) PF$$' $@
 
-$(VIEWS)/work/model.sdc: constraints/func.sdc
+$(VIEW_MODES:%=$(VIEWS)/work/model_%.sdc): $(VIEWS)/work/model_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEW_CORNERS:%=$(VIEWS)/nembus_aoa_%.lib): $(VIEWS)/nembus_aoa_%.lib: $(VIEWS)/nembus_aoa_%.spef \
-    $(VIEWS)/work/model.sdc $(VIEWS)/views.inputs flow/timing_model.tcl
-	VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$* $(PNR) flow/timing_model.tcl > $(VIEWS)/model_$*.log 2>&1 \
-	    || { tail -n 30 $(VIEWS)/model_$*.log; exit 1; }
+# $(call liberty_model,MODE,CORNER)
+define liberty_model
+$(VIEWS)/nembus_aoa_$(1)_$(2).lib: $(VIEWS)/nembus_aoa_$(2).spef $(VIEWS)/work/model_$(1).sdc $(VIEWS)/views.inputs \
+    flow/timing_model.tcl
+	VIEWS_DIR=$(VIEWS) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) $(PNR) flow/timing_model.tcl > $(VIEWS)/model_$(1)_$(2).log 2>&1 \
+	    || { tail -n 30 $(VIEWS)/model_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_model,$(mode),$(corner)))))
 
 # Liberty models against the routed block
-# Each corner is timed twice under the same bare conditions, on the routed
-# netlist with that corner's SPEF and on the model, and every port's figures
-# are compared.
+# Each mode and corner is timed twice under the same bare conditions, on the
+# routed netlist with that corner's SPEF and on the model, and every port's
+# figures are compared.
 .PHONY: check-views check-views-negative check-abutment check-abutment-negative
 VIEW_CHECKS := build/checks/views
 CHECK_STA = timeout $(CHECK_TIMEOUT) sta -no_splash -threads 2 -exit
 
-$(VIEW_CORNERS:%=$(VIEW_CHECKS)/block_%.txt): $(VIEW_CHECKS)/block_%.txt: $(VIEWS)/nembus_aoa.v \
-    $(VIEWS)/nembus_aoa_%.spef $(VIEWS)/work/model.sdc scripts/port_timing.tcl
-	@mkdir -p $(@D)
-	PORT_CORNER=$* PORT_SDC=$(VIEWS)/work/model.sdc PORT_NETLIST=$(VIEWS)/nembus_aoa.v \
-	    PORT_SPEF=$(VIEWS)/nembus_aoa_$*.spef PORT_TABLE=$@ \
-	    $(CHECK_STA) scripts/port_timing.tcl > $(@:.txt=.log) 2>&1 || { tail -n 5 $(@:.txt=.log); exit 1; }
+# $(call view_tables,MODE,CORNER)
+define view_tables
+$(VIEW_CHECKS)/block_$(1)_$(2).txt: $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_$(2).spef $(VIEWS)/work/model_$(1).sdc \
+    scripts/port_timing.tcl
+	@mkdir -p $$(@D)
+	PORT_MODE=$(1) PORT_CORNER=$(2) PORT_SDC=$(VIEWS)/work/model_$(1).sdc PORT_NETLIST=$(VIEWS)/nembus_aoa.v \
+	    PORT_SPEF=$(VIEWS)/nembus_aoa_$(2).spef PORT_TABLE=$$@ \
+	    $$(CHECK_STA) scripts/port_timing.tcl > $$(@:.txt=.log) 2>&1 || { tail -n 5 $$(@:.txt=.log); exit 1; }
 
-$(VIEW_CORNERS:%=$(VIEW_CHECKS)/model_%.txt): $(VIEW_CHECKS)/model_%.txt: $(VIEWS)/nembus_aoa_%.lib \
-    $(VIEWS)/work/model.sdc scripts/port_timing.tcl
-	@mkdir -p $(@D)
-	PORT_CORNER=$* PORT_SDC=$(VIEWS)/work/model.sdc PORT_MODEL=$(VIEWS)/nembus_aoa_$*.lib PORT_TABLE=$@ \
-	    $(CHECK_STA) scripts/port_timing.tcl > $(@:.txt=.log) 2>&1 || { tail -n 5 $(@:.txt=.log); exit 1; }
+$(VIEW_CHECKS)/model_$(1)_$(2).txt: $(VIEWS)/nembus_aoa_$(1)_$(2).lib $(VIEWS)/work/model_$(1).sdc scripts/port_timing.tcl
+	@mkdir -p $$(@D)
+	PORT_MODE=$(1) PORT_CORNER=$(2) PORT_SDC=$(VIEWS)/work/model_$(1).sdc PORT_MODEL=$$< PORT_TABLE=$$@ \
+	    $$(CHECK_STA) scripts/port_timing.tcl > $$(@:.txt=.log) 2>&1 || { tail -n 5 $$(@:.txt=.log); exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_tables,$(mode),$(corner)))))
 
-check-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/block_$(corner).txt $(VIEW_CHECKS)/model_$(corner).txt) \
+check-views: $(foreach model,$(VIEW_MODELS),$(VIEW_CHECKS)/block_$(model).txt $(VIEW_CHECKS)/model_$(model).txt) \
     scripts/check_views.tcl
-	CHECK_TABLES=$(VIEW_CHECKS) CHECK_CORNERS="$(VIEW_CORNERS)" tclsh scripts/check_views.tcl \
-	    > $(VIEW_CHECKS)/check_views.log 2>&1; $(call check_passed,$(VIEW_CHECKS)/check_views.log,PASS views)
+	CHECK_TABLES=$(VIEW_CHECKS) CHECK_MODES="$(VIEW_MODES)" CHECK_CORNERS="$(VIEW_CORNERS)" tclsh scripts/check_views.tcl \
+	    > $(VIEW_CHECKS)/check_views.log 2>&1; $(call check_passed,$(VIEW_CHECKS)/check_views.log,PASS views); \
+	    status=$$?; grep -h '^views:' $(VIEW_CHECKS)/check_views.log; exit $$status
 
-# The slow model with the clock-to-output of sout_valid 80 ps late must fail.
-check-views-negative: $(VIEW_CHECKS)/block_slow.txt $(VIEWS)/nembus_aoa_slow.lib tests/cases/late_model_arcs.tcl \
-    scripts/port_timing.tcl scripts/check_views.tcl
-	rm -rf $(VIEW_CHECKS)/late_arc
-	mkdir -p $(VIEW_CHECKS)/late_arc
-	cp $(VIEW_CHECKS)/block_slow.txt $(VIEW_CHECKS)/late_arc/
-	tclsh tests/cases/late_model_arcs.tcl $(VIEWS)/nembus_aoa_slow.lib $(VIEW_CHECKS)/late_arc/nembus_aoa_slow.lib \
-	    sout_valid 0.080
-	PORT_CORNER=slow PORT_SDC=$(VIEWS)/work/model.sdc PORT_MODEL=$(VIEW_CHECKS)/late_arc/nembus_aoa_slow.lib \
-	    PORT_TABLE=$(VIEW_CHECKS)/late_arc/model_slow.txt \
-	    $(CHECK_STA) scripts/port_timing.tcl > $(VIEW_CHECKS)/late_arc/model_slow.log 2>&1
-	CHECK_TABLES=$(VIEW_CHECKS)/late_arc CHECK_CORNERS=slow tclsh scripts/check_views.tcl \
-	    > $(VIEW_CHECKS)/late_arc/check_views.log 2>&1; \
-	    $(call check_failed,$(VIEW_CHECKS)/late_arc/check_views.log,FAIL views: sout_valid delay_max_rise at the slow corner differs by)
+# $(call late_model_case,FOLDER,MODE,PIN,MESSAGE): the mode's slow model with the
+# pin's clock-to-output 80 ps late must fail with MESSAGE
+define late_model_case
+	rm -rf $(VIEW_CHECKS)/$(1)
+	mkdir -p $(VIEW_CHECKS)/$(1)
+	cp $(VIEW_CHECKS)/block_$(2)_slow.txt $(VIEW_CHECKS)/$(1)/
+	tclsh tests/cases/late_model_arcs.tcl $(VIEWS)/nembus_aoa_$(2)_slow.lib $(VIEW_CHECKS)/$(1)/nembus_aoa_$(2)_slow.lib \
+	    '$(3)' 0.080
+	PORT_MODE=$(2) PORT_CORNER=slow PORT_SDC=$(VIEWS)/work/model_$(2).sdc \
+	    PORT_MODEL=$(VIEW_CHECKS)/$(1)/nembus_aoa_$(2)_slow.lib PORT_TABLE=$(VIEW_CHECKS)/$(1)/model_$(2)_slow.txt \
+	    $(CHECK_STA) scripts/port_timing.tcl > $(VIEW_CHECKS)/$(1)/model_$(2)_slow.log 2>&1
+	CHECK_TABLES=$(VIEW_CHECKS)/$(1) CHECK_MODES=$(2) CHECK_CORNERS=slow tclsh scripts/check_views.tcl \
+	    > $(VIEW_CHECKS)/$(1)/check_views.log 2>&1; $(call check_failed,$(VIEW_CHECKS)/$(1)/check_views.log,$(4))
+endef
+
+# The functional model with sout_valid late, and the shift model with scan_out[0]
+# late, must both fail.
+check-views-negative: $(foreach mode,func shift,$(VIEW_CHECKS)/block_$(mode)_slow.txt $(VIEWS)/nembus_aoa_$(mode)_slow.lib) \
+    tests/cases/late_model_arcs.tcl scripts/port_timing.tcl scripts/check_views.tcl
+	$(call late_model_case,late_arc,func,sout_valid,FAIL views: sout_valid delay_max_rise in func mode at the slow corner differs by)
+	$(call late_model_case,late_scan_out,shift,scan_out\[0\],FAIL views: scan_out\[0\] delay_max_rise in shift mode at the slow corner differs by)
 
 # Two abutted instances on the models
-# The pair is timed at each corner with the functional clock, uncertainty and
-# derates, both instances clocked from one source.
-check-abutment: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/nembus_aoa_$(corner).lib) tests/cases/abutted_pair.v \
+# The pair is timed on the functional models at each corner with the functional
+# clock, uncertainty and derates, both instances clocked from one source.
+check-abutment: $(VIEW_CORNERS:%=$(VIEWS)/nembus_aoa_func_%.lib) tests/cases/abutted_pair.v \
     constraints/func.sdc scripts/check_abutment.tcl
 	@mkdir -p $(VIEW_CHECKS)
 	@failed=0; for corner in $(VIEW_CORNERS); do \
-	    ABUT_CORNER=$$corner ABUT_MODEL=$(VIEWS)/nembus_aoa_$$corner.lib ABUT_NETLIST=tests/cases/abutted_pair.v \
+	    ABUT_CORNER=$$corner ABUT_MODEL=$(VIEWS)/nembus_aoa_func_$$corner.lib ABUT_NETLIST=tests/cases/abutted_pair.v \
 	        ABUT_SDC=constraints/func.sdc $(CHECK_STA) scripts/check_abutment.tcl \
 	        > $(VIEW_CHECKS)/abutment_$$corner.log 2>&1; \
 	    $(call check_passed,$(VIEW_CHECKS)/abutment_$$corner.log,PASS abutment) || failed=1; \
 	done; exit $$failed
 
 # A pair whose stream outputs come 6.5 ns late must fail setup.
-check-abutment-negative: $(VIEWS)/nembus_aoa_slow.lib tests/cases/abutted_pair.v tests/cases/late_model_arcs.tcl \
+check-abutment-negative: $(VIEWS)/nembus_aoa_func_slow.lib tests/cases/abutted_pair.v tests/cases/late_model_arcs.tcl \
     constraints/func.sdc scripts/check_abutment.tcl
 	rm -rf $(VIEW_CHECKS)/late_stream
 	mkdir -p $(VIEW_CHECKS)/late_stream
-	tclsh tests/cases/late_model_arcs.tcl $(VIEWS)/nembus_aoa_slow.lib $(VIEW_CHECKS)/late_stream/nembus_aoa_slow.lib \
-	    'sout_*' 6.5
-	ABUT_CORNER=slow ABUT_MODEL=$(VIEW_CHECKS)/late_stream/nembus_aoa_slow.lib ABUT_NETLIST=tests/cases/abutted_pair.v \
+	tclsh tests/cases/late_model_arcs.tcl $(VIEWS)/nembus_aoa_func_slow.lib \
+	    $(VIEW_CHECKS)/late_stream/nembus_aoa_func_slow.lib 'sout_*' 6.5
+	ABUT_CORNER=slow ABUT_MODEL=$(VIEW_CHECKS)/late_stream/nembus_aoa_func_slow.lib ABUT_NETLIST=tests/cases/abutted_pair.v \
 	    ABUT_SDC=constraints/func.sdc $(CHECK_STA) scripts/check_abutment.tcl \
 	    > $(VIEW_CHECKS)/late_stream/abutment.log 2>&1; \
 	    $(call check_failed,$(VIEW_CHECKS)/late_stream/abutment.log,FAIL abutment: setup slack .* at the slow corner)

@@ -25,46 +25,64 @@ proc read_table {path} {
     return $figures
 }
 
-# Each corner's two tables must hold the same figures, and every timed figure
-# of the model must lie within the limit of the block's.
+# Each mode and corner's two tables must hold the same figures, and every timed
+# figure of the model must lie within the limit of the block's.
+foreach name {CHECK_TABLES CHECK_MODES CHECK_CORNERS} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+        fail "$name is not set"
+    }
+}
 set folder $::env(CHECK_TABLES)
 set worst 0.0
 set worst_text "no timed figure"
 set misses {}
-foreach corner $::env(CHECK_CORNERS) {
-    set block [read_table $folder/block_$corner.txt]
-    set model [read_table $folder/model_$corner.txt]
-    set timed 0
-    dict for {key value} $block {
-        if {![dict exists $model $key]} {
-            lappend misses "$key at the $corner corner is missing from the model"
-            continue
-        }
-        set other [dict get $model $key]
-        if {![string is double -strict $value] || ![string is double -strict $other]} {
-            if {$value ne $other} {
-                lappend misses "$key at the $corner corner is $other in the model and $value in the block"
+foreach mode $::env(CHECK_MODES) {
+    foreach corner $::env(CHECK_CORNERS) {
+        set where "in $mode mode at the $corner corner"
+        set block [read_table $folder/block_${mode}_$corner.txt]
+        set model [read_table $folder/model_${mode}_$corner.txt]
+        set timed 0
+        set local 0.0
+        set local_text "no timed figure"
+        dict for {key value} $block {
+            if {![dict exists $model $key]} {
+                lappend misses "$key $where is missing from the model"
+                continue
             }
-            continue
+            set other [dict get $model $key]
+            if {![string is double -strict $value] || ![string is double -strict $other]} {
+                if {$value ne $other} {
+                    lappend misses "$key $where is $other in the model and $value in the block"
+                }
+                continue
+            }
+            incr timed
+            set difference [expr {abs($other - $value)}]
+            if {$difference > $limit} {
+                lappend misses [format "%s %s differs by %.3f ns (model %.3f, block %.3f)" \
+                    $key $where $difference $other $value]
+            }
+            if {$difference >= $local} {
+                set local $difference
+                set local_text $key
+            }
         }
-        incr timed
-        set difference [expr {abs($other - $value)}]
-        if {$difference > $limit} {
-            lappend misses [format "%s at the %s corner differs by %.3f ns (model %.3f, block %.3f)" \
-                $key $corner $difference $other $value]
+        dict for {key value} $model {
+            if {![dict exists $block $key]} {
+                lappend misses "$key $where is in the model only"
+            }
         }
-        if {$difference >= $worst} {
-            set worst $difference
-            set worst_text "$key at the $corner corner"
+        if {!$timed} {
+            lappend misses "no timed figure $where"
         }
+        if {$local >= $worst} {
+            set worst $local
+            set worst_text "$local_text $where"
+        }
+        set ports [llength [lsort -unique [lmap key [dict keys $block] { lindex $key 0 }]]]
+        puts [format "views: %s mode, %s corner, %d timed figures on %d ports, worst difference %.1f ps (%s)" \
+            $mode $corner $timed $ports [expr {$local * 1000}] $local_text]
     }
-    dict for {key value} $model {
-        if {![dict exists $block $key]} {
-            lappend misses "$key at the $corner corner is in the model only"
-        }
-    }
-    puts [format "views: %s corner, %d timed figures, %d ports" $corner $timed \
-        [llength [lsort -unique [lmap key [dict keys $block] { lindex $key 0 }]]]]
 }
 
 puts [format "views_worst_difference_ns %.4f (%s)" $worst $worst_text]
@@ -74,5 +92,5 @@ if {[llength $misses]} {
     }
     fail "[llength $misses] figures differ by more than [expr {round($limit * 1000)}] ps or are missing"
 }
-puts [format "PASS views: every port of the models within %d ps of the routed block, worst %.1f ps" \
-    [expr {round($limit * 1000)}] [expr {$worst * 1000}]]
+puts [format "PASS views: every port of the models within %d ps of the routed block in %d modes at %d corners, worst %.1f ps" \
+    [expr {round($limit * 1000)}] [llength $::env(CHECK_MODES)] [llength $::env(CHECK_CORNERS)] [expr {$worst * 1000}]]

@@ -1,4 +1,4 @@
-# Port timing of nembus_aoa at one corner, from the routed block or from a Liberty model
+# Port timing of nembus_aoa in one mode at one corner, from the routed block or from a Liberty model
 
 source flow/settings.tcl
 
@@ -7,7 +7,7 @@ proc fail {text} {
     exit 1
 }
 
-foreach name {PORT_CORNER PORT_SDC PORT_TABLE} {
+foreach name {PORT_MODE PORT_CORNER PORT_SDC PORT_TABLE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
@@ -15,6 +15,7 @@ foreach name {PORT_CORNER PORT_SDC PORT_TABLE} {
 if {![file readable $::env(PORT_SDC)]} {
     fail "cannot read $::env(PORT_SDC)"
 }
+set mode $::env(PORT_MODE)
 set corner $::env(PORT_CORNER)
 
 # Design
@@ -74,8 +75,9 @@ if {[info exists ::env(PORT_MODEL)] && $::env(PORT_MODEL) ne ""} {
 # Conditions
 # Each figure is a bare arc, read from a slack: every input arrives at the clock
 # edge and every output is required at it, with no uncertainty and no input
-# driver. From the constraints that the models were written with, both sides
-# take the case analysis, the output loads, the false paths and the derates.
+# driver. From the mode's constraints that the model was written with, both
+# sides take the case analysis, the output loads, the false paths and the
+# derates.
 # The models hold the derates in their setup and hold arcs already, while their
 # clock-to-output arcs take them where the model is used, as here.
 set period 10.0
@@ -106,7 +108,7 @@ proc figure {slack scale offset} {
 }
 
 set table [open $::env(PORT_TABLE) w]
-puts $table "# $side $corner"
+puts $table "# $side $mode $corner"
 foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]] {
     if {$port eq "clk"} continue
     set object [get_ports $port]
@@ -127,4 +129,4 @@ foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }
     }
 }
 close $table
-puts "port_timing: $side at the $corner corner written to $::env(PORT_TABLE)"
+puts "port_timing: $side in $mode mode at the $corner corner written to $::env(PORT_TABLE)"
