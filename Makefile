@@ -211,7 +211,8 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call libe
 # Each mode and corner is timed twice under the same bare conditions, on the
 # routed netlist with that corner's SPEF and on the model, and every port's
 # figures are compared.
-.PHONY: check-views check-views-negative check-abutment check-abutment-negative
+.PHONY: check-views check-views-negative check-abutment check-abutment-negative check-abutment-flat \
+    check-abutment-flat-negative
 VIEW_CHECKS := build/checks/views
 CHECK_STA = timeout $(CHECK_TIMEOUT) sta -no_splash -threads 2 -exit
 
@@ -261,13 +262,17 @@ check-views-negative: $(foreach mode,func shift,$(VIEW_CHECKS)/block_$(mode)_slo
 
 # Two abutted instances on the models
 # The pair is timed on the functional models at each corner with the functional
-# clock, uncertainty and derates, both instances clocked from one source.
+# clock, uncertainty and derates, both instances clocked from one source. The
+# stream's setup and hold slacks must each cover the skew that the integration
+# notes allow between neighbours' clk pins.
+ABUT_SKEW_NS := 0.25
+
 check-abutment: $(VIEW_CORNERS:%=$(VIEWS)/nembus_aoa_func_%.lib) tests/cases/abutted_pair.v \
     constraints/func.sdc scripts/check_abutment.tcl
 	@mkdir -p $(VIEW_CHECKS)
 	@failed=0; for corner in $(VIEW_CORNERS); do \
 	    ABUT_CORNER=$$corner ABUT_MODEL=$(VIEWS)/nembus_aoa_func_$$corner.lib ABUT_NETLIST=tests/cases/abutted_pair.v \
-	        ABUT_SDC=constraints/func.sdc $(CHECK_STA) scripts/check_abutment.tcl \
+	        ABUT_SDC=constraints/func.sdc ABUT_SKEW_NS=$(ABUT_SKEW_NS) $(CHECK_STA) scripts/check_abutment.tcl \
 	        > $(VIEW_CHECKS)/abutment_$$corner.log 2>&1; \
 	    $(call check_passed,$(VIEW_CHECKS)/abutment_$$corner.log,PASS abutment) || failed=1; \
 	done; exit $$failed
@@ -280,9 +285,31 @@ check-abutment-negative: $(VIEWS)/nembus_aoa_func_slow.lib tests/cases/abutted_p
 	tclsh tests/cases/late_model_arcs.tcl $(VIEWS)/nembus_aoa_func_slow.lib \
 	    $(VIEW_CHECKS)/late_stream/nembus_aoa_func_slow.lib 'sout_*' 6.5
 	ABUT_CORNER=slow ABUT_MODEL=$(VIEW_CHECKS)/late_stream/nembus_aoa_func_slow.lib ABUT_NETLIST=tests/cases/abutted_pair.v \
-	    ABUT_SDC=constraints/func.sdc $(CHECK_STA) scripts/check_abutment.tcl \
+	    ABUT_SDC=constraints/func.sdc ABUT_SKEW_NS=$(ABUT_SKEW_NS) $(CHECK_STA) scripts/check_abutment.tcl \
 	    > $(VIEW_CHECKS)/late_stream/abutment.log 2>&1; \
 	    $(call check_failed,$(VIEW_CHECKS)/late_stream/abutment.log,FAIL abutment: setup slack .* at the slow corner)
+
+# Two abutted instances timed flat
+# The routed netlists with each corner's SPEF, in one session a corner, read the
+# stream and every path inside the pair.
+check-abutment-flat: $(VIEWS)/nembus_aoa.v $(VIEW_CORNERS:%=$(VIEWS)/nembus_aoa_%.spef) tests/cases/abutted_pair_flat.v \
+    constraints/func.sdc scripts/check_abutment_flat.tcl
+	@mkdir -p $(VIEW_CHECKS)
+	@failed=0; for corner in $(VIEW_CORNERS); do \
+	    ABUT_CORNER=$$corner ABUT_NETLIST=$(VIEWS)/nembus_aoa.v ABUT_SPEF=$(VIEWS)/nembus_aoa_$$corner.spef \
+	        ABUT_PAIR=tests/cases/abutted_pair_flat.v ABUT_SDC=constraints/func.sdc ABUT_SKEW_NS=$(ABUT_SKEW_NS) \
+	        $(CHECK_STA) scripts/check_abutment_flat.tcl > $(VIEW_CHECKS)/abutment_flat_$$corner.log 2>&1; \
+	    $(call check_passed,$(VIEW_CHECKS)/abutment_flat_$$corner.log,PASS abutment_flat) || failed=1; \
+	done; exit $$failed
+
+# The east instance's clock four delay cells late must fail hold at the fast corner.
+check-abutment-flat-negative: $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_fast.spef tests/cases/abutted_pair_late_clock.v \
+    constraints/func.sdc scripts/check_abutment_flat.tcl
+	@mkdir -p $(VIEW_CHECKS)
+	ABUT_CORNER=fast ABUT_NETLIST=$(VIEWS)/nembus_aoa.v ABUT_SPEF=$(VIEWS)/nembus_aoa_fast.spef \
+	    ABUT_PAIR=tests/cases/abutted_pair_late_clock.v ABUT_SDC=constraints/func.sdc ABUT_SKEW_NS=$(ABUT_SKEW_NS) \
+	    $(CHECK_STA) scripts/check_abutment_flat.tcl > $(VIEW_CHECKS)/abutment_late_clock.log 2>&1; \
+	    $(call check_failed,$(VIEW_CHECKS)/abutment_late_clock.log,FAIL abutment_flat: hold slack .* at the fast corner)
 
 # Every result and the whole sign-off
 .PHONY: all signoff signoff-checks
