@@ -89,7 +89,7 @@ early: $(PD)/4_place.odb
 # netlist, the early constraint check, and the floorplan and own checks with
 # their bad inputs. Each step stops the run when it fails.
 CI_STEPS := ci-function place ci-equivalence early check-floorplan check-floorplan-fails \
-    check-xcheck check-xcheck-negative check-scan check-scan-negative \
+    check-xcheck check-xcheck-negative check-lanes check-lanes-negative check-scan check-scan-negative \
     check-utilisation check-utilisation-negative check-stream-pins check-stream-pins-negative
 
 .PHONY: ci ci-function ci-equivalence

@@ -54,7 +54,8 @@ Units
 The plan estimated about 32,000 cells. The first synthesis, with ``LANES`` = 8, gave
 29,357: lanes 15,812, pilot loop 3,130, fit engine 6,653 and the rest 3,762. Eight
 lanes is the largest count that the specification accepts, so it stays. The RTL
-supports ``LANES`` of 4 and 8, where every lane serves one or two receivers.
+supports ``LANES`` of 4 and 8, where every lane serves two receivers or one, and
+stops at elaboration for any other count (see Fewer lanes).
 
 .. list-table::
    :header-rows: 1
@@ -153,14 +154,25 @@ behind a clock gate that opens for a valid sample in a dwell.
 Fewer lanes
 ~~~~~~~~~~~
 
-``LANES`` may be 4 to 8. With fewer than eight, lane j serves receivers j and
-j+``LANES``. It takes receiver j on the even-numbered sample words of a dwell
-(counting from 0 at the sample with ``sin_dwell``) and receiver j+``LANES`` on the odd
-ones. A lane with j+``LANES`` above 7 serves receiver j alone and takes every sample.
-Each receiver keeps its subarray for the whole dwell, and the scan time does not change.
-Its dwell sum then holds only the samples that its lane took, which scales the sum but
-leaves its phase as it is. The reference model follows the same rule for a bench run
-with ``LANES`` below 8.
+The specification accepts 4 to 8 lanes, but eight receivers can be shared evenly
+only over 4 or 8. The RTL therefore builds ``LANES`` of 4 and 8, and any other value
+stops synthesis and simulation at elaboration with a message that names it. Verilator
+reports that stop as a warning, so a Verilator build with ``-Wno-fatal`` goes on.
+
+With four lanes, lane j serves receivers j and j+4. It takes receiver j on the
+even-numbered sample words of a dwell and receiver j+4 on the odd ones, counting from 0
+at the sample with ``sin_dwell``. Only the words that the dwell counts are numbered,
+so idle words (``sin_valid`` low) and packets in the middle of a dwell do not change
+the order. In a dwell of 48 samples, for example, receiver 1 takes samples 0, 2, ...,
+46 and receiver 5 takes samples 1, 3, ..., 47. In a dwell of an odd number of samples
+the first receiver of each lane takes one sample more.
+
+Each receiver keeps its subarray for the whole dwell, and the scan time does not
+change. Its dwell sum then holds only the samples that its lane took, which scales the
+sum but leaves its phase as it is. The reference model follows the same rule when the
+bench is built with four lanes (the define ``AOA_LANES`` set to 4), while the default
+build keeps the design's eight. The result is in the ``LANES`` = 4 bench run (run
+lanes_4 in runs/).
 
 Dwell sums
 ~~~~~~~~~~

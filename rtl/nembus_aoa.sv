@@ -38,6 +38,11 @@ module nembus_aoa #(
   localparam int RECEIVERS = 8;
   localparam int SHARE = RECEIVERS / LANES;
 
+  // Supported lane counts
+  if (LANES != 4 && LANES != 8) begin : g_lanes_unsupported
+    $fatal(1, "LANES is %0d, but only 4 and 8 are supported", LANES);
+  end
+
   // Scan chains are stitched in the layout
   assign scan_out = 8'd0;
 

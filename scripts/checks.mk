@@ -34,10 +34,10 @@ PINS_LEF ?=
     check-utilisation check-stream-pins check-xcheck-negative check-scan-negative \
     check-clock-tree-negative check-utilisation-negative check-stream-pins-negative
 
-checks: check-xcheck check-xcheck-netlist check-scan check-clock-tree check-utilisation check-stream-pins
+checks: check-xcheck check-xcheck-netlist check-scan check-clock-tree check-utilisation check-stream-pins check-lanes
 
 checks-negative: check-xcheck-negative check-scan-negative check-clock-tree-negative \
-    check-utilisation-negative check-stream-pins-negative
+    check-utilisation-negative check-stream-pins-negative check-lanes-negative
 
 # $(call check_passed,LOG,LINE): the command exited 0 and its log holds LINE
 check_passed = status=$$?; grep -hE 'PASS|FAIL|^clock_|^utilisation_pct|^stream_pin_pairs|^scan_chain_' $(1) | head -n 40; \
@@ -131,3 +131,64 @@ check-stream-pins-negative: tests/cases/stream_pin_moved.def scripts/check_strea
 	CHECK_DEF=tests/cases/stream_pin_moved.def $(CHECK_LAYOUT) scripts/check_stream_pins.tcl \
 	    > $(CHECKS)/stream_pin_moved.log 2>&1; \
 	    $(call check_failed,$(CHECKS)/stream_pin_moved.log,FAIL stream_pins: sout_data\[2\] .* differs from sin_data\[2\])
+
+# Lane counts
+# The RTL stops at elaboration for any LANES other than 4 and 8. Verilator reports
+# that stop as a warning, which -Wno-fatal would let pass (the kit's RAM and cell
+# models need -Wno-fatal), so USERFATAL is raised to an error here.
+LANES_DIR := build/lanes
+LANES_REFUSED := LANES is 6, but only 4 and 8 are supported
+BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(run.removeprefix('+test=') for run in json.load(open('design.json'))['bench']['plusargs']))")
+CHECK_SYNTH = timeout $(CHECK_TIMEOUT) $(SYNTH_RUN)
+CHECK_BENCH = timeout $(CHECK_TIMEOUT) $(SIM_BENCH)
+BENCH_LIST = printf '%s\n' $(CHECK_MODELS) $(CHECK_RTL) $(BENCH_FILES) > $(LANES_DIR)/bench.f
+CHECK_LINT = timeout $(CHECK_TIMEOUT) verilator --lint-only --timing -Wno-fatal -Werror-USERFATAL -DFUNCTIONAL \
+    --top-module $(BENCH_TOP) -f $(LANES_DIR)/bench.f
+
+.PHONY: check-lanes check-lanes-negative bench-lanes4
+
+# Eight lanes are synthesized by the flow itself.
+check-lanes: $(CHECK_RTL) $(BENCH_FILES)
+	@mkdir -p $(LANES_DIR)/synth_4
+	$(BENCH_LIST)
+	$(call CHECK_SYNTH,$(LANES_DIR)/synth_4,4) > $(LANES_DIR)/synth_4.log 2>&1 || { tail -n 5 $(LANES_DIR)/synth_4.log; exit 1; }
+	for lanes in 4 8; do \
+	    $(call CHECK_BENCH,$(LANES_DIR)/bench.f,$(BENCH_TOP),$$lanes) $(SIM_ELABORATE_OPTIONS) \
+	        > $(LANES_DIR)/sim_$$lanes.log 2>&1 || { tail -n 5 $(LANES_DIR)/sim_$$lanes.log; exit 1; }; \
+	    $(CHECK_LINT) -DAOA_LANES=$$lanes > $(LANES_DIR)/lint_$$lanes.log 2>&1 \
+	        || { grep '^%Error' $(LANES_DIR)/lint_$$lanes.log; exit 1; }; \
+	done
+	@echo 'PASS lanes: 4 and 8 elaborate'
+
+check-lanes-negative: $(CHECK_RTL) $(BENCH_FILES)
+	rm -rf $(LANES_DIR)/synth_6
+	mkdir -p $(LANES_DIR)/synth_6
+	$(BENCH_LIST)
+	$(call CHECK_SYNTH,$(LANES_DIR)/synth_6,6) > $(LANES_DIR)/synth_6.log 2>&1; \
+	    $(call check_failed,$(LANES_DIR)/synth_6.log,$(LANES_REFUSED))
+	$(call CHECK_BENCH,$(LANES_DIR)/bench.f,$(BENCH_TOP),6) > $(LANES_DIR)/sim_6.log 2>&1; \
+	    $(call check_failed,$(LANES_DIR)/sim_6.log,$(LANES_REFUSED))
+	$(CHECK_LINT) -DAOA_LANES=6 > $(LANES_DIR)/lint_6.log 2>&1; \
+	    $(call check_failed,$(LANES_DIR)/lint_6.log,$(LANES_REFUSED))
+
+# Bench at four lanes
+# Every run of the bench on the simulator, each with its own log. The scan time
+# must not change with the lane count.
+bench-lanes4: $(CHECK_RTL) $(BENCH_FILES)
+	@mkdir -p $(LANES_DIR)/bench_4
+	@$(BENCH_LIST)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	    log=$(LANES_DIR)/bench_4/$$run.log; \
+	    $(call CHECK_BENCH,$(LANES_DIR)/bench.f,$(BENCH_TOP),4) +test=$$run > $$log 2>&1; status=$$?; \
+	    if test $$status -eq 0 && tail -n 1 $$log | grep -q '^BENCH PASS$$' && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "PASS bench_4 $$run"; \
+	    else \
+	        echo "FAIL bench_4 $$run: exit $$status, see $$log"; failed=1; \
+	    fi; \
+	done; \
+	grep -h '^FIGURE scan_cycles' $(LANES_DIR)/bench_4/workload.log; \
+	grep -q '^FIGURE scan_cycles 16384$$' $(LANES_DIR)/bench_4/workload.log \
+	    || { echo 'FAIL bench_4 workload: scan_cycles is not 16384'; failed=1; }; \
+	exit $$failed
