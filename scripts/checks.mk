@@ -192,3 +192,27 @@ bench-lanes4: $(CHECK_RTL) $(BENCH_FILES)
 	grep -q '^FIGURE scan_cycles 16384$$' $(LANES_DIR)/bench_4/workload.log \
 	    || { echo 'FAIL bench_4 workload: scan_cycles is not 16384'; failed=1; }; \
 	exit $$failed
+
+# Scan enable switching
+# The tester switches scan_en at the clk falling edge, half the 40 ns test period
+# after a rising edge at the pin, which must lie inside its setup and hold window
+# at both corners.
+SCAN_EN_INPUTS := build/views/nembus_aoa.v build/views/nembus_aoa_slow.spef build/views/nembus_aoa_fast.spef
+SCAN_EN_CHECK = SCAN_EN_NETLIST=build/views/nembus_aoa.v SCAN_EN_SPEF=build/views/nembus_aoa_$(1).spef \
+    SCAN_EN_SDC=constraints/shift.sdc SCAN_EN_CORNER=$(1) SCAN_EN_SWITCH_NS=$(2) SCAN_EN_WORK=$(CHECKS)/scan_enable \
+    timeout $(CHECK_TIMEOUT) sta -no_splash -threads 2 -exit scripts/check_scan_enable.tcl
+
+.PHONY: check-scan-enable check-scan-enable-negative
+
+check-scan-enable: $(SCAN_EN_INPUTS) constraints/shift.sdc scripts/check_scan_enable.tcl
+	@mkdir -p $(CHECKS)/scan_enable
+	@failed=0; for corner in slow fast; do \
+	    $(call SCAN_EN_CHECK,$$corner,20.0) > $(CHECKS)/scan_enable/$$corner.log 2>&1; \
+	    $(call check_passed,$(CHECKS)/scan_enable/$$corner.log,PASS scan_enable) || failed=1; \
+	done; exit $$failed
+
+# Switching at the rising edge itself must fail hold.
+check-scan-enable-negative: $(SCAN_EN_INPUTS) constraints/shift.sdc scripts/check_scan_enable.tcl
+	@mkdir -p $(CHECKS)/scan_enable
+	$(call SCAN_EN_CHECK,slow,0.0) > $(CHECKS)/scan_enable/at_edge.log 2>&1; \
+	    $(call check_failed,$(CHECKS)/scan_enable/at_edge.log,FAIL scan_enable: scan_en switching 0.000 ns after a clk edge is outside)
