@@ -316,7 +316,12 @@ check-abutment-flat-negative: $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_fast.spe
 all: synth gds views picture picture-routed
 
 SIGNOFF_CHECKS := check-floorplan check-xcheck check-xcheck-netlist check-scan check-clock-tree \
-    check-utilisation check-stream-pins check-views check-abutment
+    check-utilisation check-stream-pins check-views check-abutment check-abutment-flat check-lef-antenna \
+    check-handoff-sdc check-scan-enable
+
+# The checks on the hand-off views, each on its bad inputs
+SIGNOFF_NEGATIVE_CHECKS := check-views-negative check-abutment-negative check-abutment-flat-negative \
+    check-lef-antenna-negative check-handoff-sdc-negative check-scan-enable-negative
 
 # The own checks read the routed block and its views here.
 FINAL_CHECK_INPUTS := XCHECK_NETLIST=$(PD)/final.v SCAN_NETLIST=$(PD)/final.v \
@@ -324,9 +329,17 @@ FINAL_CHECK_INPUTS := XCHECK_NETLIST=$(PD)/final.v SCAN_NETLIST=$(PD)/final.v \
     PINS_DEF=$(PD)/final.def PINS_LEF=$(VIEWS)/nembus_aoa.lef
 
 signoff-checks: all
-	@for step in $(SIGNOFF_CHECKS); do \
+	@for step in $(SIGNOFF_CHECKS) $(SIGNOFF_NEGATIVE_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step $(FINAL_CHECK_INPUTS) || { echo "signoff: own check $$step failed"; exit 1; }; \
 	done
 
+# SIGNOFF_FLAGS="-j 8 --record" renews runs/signoff.csv with the run's figures.
+SIGNOFF_FLAGS ?= -j 8
+
 signoff: signoff-checks
-	signoff run signoff/nembus_aoa.toml -j 8
+	signoff run signoff/nembus_aoa.toml $(SIGNOFF_FLAGS)
+
+# The release bars, on what make signoff built
+.PHONY: release
+release:
+	signoff run signoff/nembus_aoa.toml --release --out build/signoff/release -j 8
