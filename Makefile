@@ -180,9 +180,13 @@ SPEF_SCALE_fast := 0.88
 
 include flow/handoff_lef.mk flow/handoff_sdc.mk
 
-views: $(VIEWS)/nembus_aoa.lef $(VIEWS)/nembus_aoa.v \
+views: $(VIEWS)/nembus_aoa.gds $(VIEWS)/nembus_aoa.lef $(VIEWS)/nembus_aoa.v \
     $(VIEW_MODELS:%=$(VIEWS)/nembus_aoa_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/nembus_aoa_%.spef) \
     $(HANDOFF_SDCS)
+
+$(VIEWS)/nembus_aoa.gds: $(PD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(VIEWS)/views.inputs: $(PD)/final.odb flow/settings.tcl flow/views.tcl FORCE
 	$(inputs)
