@@ -22,11 +22,38 @@ instance k at edge t + 2k. The pass-through has no reset and keeps the stream fl
 through an instance that is in reset or in memory test.
 
 The stream ports have 3.0 ns budgets on both sides and minimum delays of 0 ns, and
-registers sit at the pins at both ends of an abutment. The pair of instances is
-checked on the Liberty models at both corners with the same clock arrival at both
-``clk`` pins. Skew between neighbours' ``clk`` pins comes straight off the hold margin
-at the stream pins, and the chip's tree should keep it within the 50 ps hold
-uncertainty that the port budgets already carry.
+registers sit at the pins at both ends of an abutment. A pair of instances is timed
+at both corners with the same clock arrival at both ``clk`` pins, once on the Liberty
+models and once flat from the routed netlist and its SPEF. The stream's worst slacks
+in run signoff-4 were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, flat
+     - hold, flat
+     - setup, models
+     - hold, models
+   * - slow
+     - 5.628 ns
+     - 0.851 ns
+     - 5.612 ns
+     - 0.862 ns
+   * - fast
+     - 6.621 ns
+     - 0.310 ns
+     - 6.616 ns
+     - 0.313 ns
+
+Skew between neighbours' ``clk`` pins comes straight off one of these. When the east
+instance's clock is late, the stream's hold slack shrinks by the skew, and when it is
+early, its setup slack does. The fast corner's hold slack of 0.310 ns binds, and the
+chip may allow up to 0.25 ns of skew between the ``clk`` pins of neighbouring
+instances in either direction. The 60 ps left over covers the difference between the
+block's own extraction and the chip's and the slew of the chip's clock at the pin.
+Both checks fail if either slack drops below 0.25 ns, and a pair whose east clock is
+four delay cells late fails hold (``check-abutment-flat-negative``).
 
 Packets
 ~~~~~~~
@@ -186,58 +213,216 @@ therefore leaves the instances that kept running as they were.
 Clock
 -----
 
-``clk`` enters on the south edge and is the only functional clock, at 133 MHz. Inside
-the block the insertion delay is at most 2.7 ns and the skew at most 0.6 ns, and the
-Liberty models include the insertion delay. In the test modes the chip drives ``clk``
-at 25 MHz with ``test_mode`` high, and the eight scan chains of each instance run from
-``scan_in`` to ``scan_out`` on the south edge. ``scan_en``, ``test_mode`` and
-``scan_in`` must be low in functional operation.
+``clk`` enters on the south edge and is the only functional clock, at 133 MHz. The
+block's own tree reaches every flop and memory clock pin with these delays from the
+``clk`` pin, in run signoff-4 (own clock-tree check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest sink
+     - latest sink
+     - skew
+   * - slow
+     - 0.888 ns
+     - 1.187 ns
+     - 0.300 ns
+   * - fast
+     - 0.371 ns
+     - 0.503 ns
+     - 0.133 ns
+
+The port budgets count from the mean arrival at the registers, which is 1.13 ns at the
+slow corner and 0.47 ns at the fast one, late edges. The Liberty models carry the tree
+as minimum and maximum clock-tree arcs on ``clk``, so a chip tree that is balanced to
+the models' ``clk`` pins needs no further offset. Neighbours' ``clk`` pins may differ
+by at most 0.25 ns (see Abutment and the stream).
+
+Scan and test
+-------------
+
+In the test modes the chip drives ``clk`` at 25 MHz with ``test_mode`` high. That
+opens every clock gate and takes ``rst_n`` straight to the registers past the reset
+synchroniser, so the tester controls the reset. Each instance has eight scan chains,
+each from ``scan_in[i]`` to ``scan_out[i]`` on the south edge. Together they hold all
+3,994 flops of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - flops
+   * - 0 to 2, 4 to 6
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 499 each
+   * - 3 and 7
+     - ``scan_in[i]``, ``scan_out[i]``
+     - 500 each
+
+A load therefore takes 500 shift cycles. The chains stop at the block's edge, and the
+chip decides whether to stitch them across instances or to bring them out apart. A
+shift-mode pair of instances with ``scan_out[i]`` of one into ``scan_in[i]`` of the
+next would meet its constraints easily, since every scan port has a 10 ns budget at a
+40 ns period. That pair is not among the checks.
+
+``scan_en`` is held high for shift and low for capture, and the tester switches it
+with ``clk`` running. At the block's ``scan_en`` pin the switch must come at least
+0.678 ns (slow corner) after a rising ``clk`` edge and at most 34.659 ns after it,
+which a switch at the falling edge, 20 ns in, meets at both corners
+(``check-scan-enable``, run signoff-4). ``test_mode`` should change only while
+``rst_n`` is held low, so that the reset path switches between two asserted resets.
+``scan_en``, ``test_mode`` and ``scan_in`` must be low in functional operation.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 vertical straps, ``VDD`` and ``VSS``, which
-run the full height of the block. TopMetal2 belongs to the chip. Because the
-instances sit in a row, the chip's TopMetal2 straps can run east-west over all four
-and connect to every TopMetal1 strap that they cross. Those crossings are the block's
-feed points.
+The block's supply pins are its TopMetal1 vertical straps, ``VDD`` and ``VSS``, 2.2 um
+wide at a 76.8 um pitch, which run the full height of the block. TopMetal2 belongs to
+the chip. Because the instances sit in a row, the chip's TopMetal2 straps can run
+east-west over all four and connect to every TopMetal1 strap that they cross. Those
+crossings are the block's feed points, and the chip should place at least one ``VDD``
+and one ``VSS`` TopMetal2 strap in every 200 um of the block's height.
 
-The block's own drop is 0.11% of the supply when every TopMetal1 strap is fed along
-its length (run signoff-1), and about 0.03 mV more with at least one ``VDD`` and one
-``VSS`` TopMetal2 strap in every 200 um of its height (estimate). The chip's drop down
-to the crossings adds to it and must fit in the chip's own share of the 3%.
+The 3% static IR-drop limit (36 mV on each rail at 1.20 V) is shared between the two
+levels, since their drops add. The block's share is 0.5% (6 mV), from its TopMetal1
+straps down to every cell and memory pin, and the chip keeps 2.5% (30 mV) for its grid
+down to the crossings. The sign-off command feeds each rail over the whole length of
+its TopMetal1 straps and reads 0.14% (1.7 mV at 44.4 mW, run signoff-4). Feeding at
+one crossing in every 200 um adds about 0.03 mV (estimate, nembus-aoa specification,
+section Power grid).
 
 Keep-out
 --------
 
 A 120 x 120 um region at the north-east corner of every instance is left for the
 chip's process monitor. It contains no cells and no block wiring on Metal1 to Metal4,
-and the LEF has no obstruction there on those layers. The block's Metal5 and
-TopMetal1 straps may cross it. The monitor's wires can leave through the north edge
-on Metal1 to Metal4, since no block pins lie along that stretch.
+and the LEF has no obstruction there on those layers, so the chip may place the
+monitor there and route its wires through the region on Metal1 to Metal4. The block's
+Metal5 and TopMetal1 straps cross it, and the LEF keeps their obstructions. The
+monitor's wires can leave through the north edge on Metal1 to Metal4, since no block
+pins lie along that stretch.
+
+Fill
+----
+
+The block's rows are filled with the kit's filler cells, without decoupling cells, but
+the GDS has no metal, active or poly density fill. The chip fills the block's area
+with its own fill step, and the kit's density rules are checked on the filled chip.
+They were not run on the block.
+
+Antennas
+--------
+
+Every signal pin of the LEF carries the antenna figures of the cell behind it: the gate
+area of its ``sg13g2_buf_4`` input buffer (0.3146 um2) or of the clock tree's root
+buffer on ``clk`` (1.4508 um2), and the diffusion area of its ``sg13g2_buf_4`` output
+buffer (1.4136 um2). The chip's router can then check antennas on nets that cross the
+block's edge. ``check-lef-antenna`` holds each figure to the cells on its port net.
 
 Views
 -----
 
+``make views`` builds every view into ``build/views``, and ``make signoff`` checks
+them. Each Liberty model was written in a session with only its own corner's
+libraries, and each is held to the routed block within 50 ps at every port
+(``check-views``, worst 2.2 ps in run signoff-4).
+
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
+     - corner
+     - mode
+     - make target
      - content
-   * - GDS
+   * - ``nembus_aoa.gds``
+     - all
+     - all
+     - ``gds``, copied by ``views``
      - the routed block with its cells and memories merged
-   * - LEF
-     - outline, signal pins, supply pins on TopMetal1, obstructions
-   * - Liberty, slow
-     - 1.08 V, 125 C, within 50 ps of the routed block at every port
-   * - Liberty, fast
-     - 1.32 V, -40 C, within 50 ps of the routed block at every port
-   * - netlist
+   * - ``nembus_aoa.lef``
+     - all
+     - all
+     - ``views``
+     - outline, signal pins with antenna figures, supply pins on TopMetal1, obstructions
+   * - ``nembus_aoa.v``
+     - all
+     - all
+     - ``views``
      - Verilog, with the memories as instances and the scan chains stitched
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - ``func``, ``shift`` and ``capture``, with the port budgets of the contract
+   * - ``nembus_aoa_slow.spef``
+     - slow
+     - all
+     - ``views``
+     - parasitics of the routed block, capacitance scaled by 1.12
+   * - ``nembus_aoa_fast.spef``
+     - fast
+     - all
+     - ``views``
+     - parasitics of the routed block, capacitance scaled by 0.88
+   * - ``nembus_aoa_func_slow.lib``
+     - slow
+     - ``func``
+     - ``views``
+     - functional operation at 133 MHz, setup
+   * - ``nembus_aoa_func_fast.lib``
+     - fast
+     - ``func``
+     - ``views``
+     - functional operation at 133 MHz, hold
+   * - ``nembus_aoa_shift_slow.lib``
+     - slow
+     - ``shift``
+     - ``views``
+     - scan shift at 25 MHz, setup
+   * - ``nembus_aoa_shift_fast.lib``
+     - fast
+     - ``shift``
+     - ``views``
+     - scan shift at 25 MHz, hold
+   * - ``nembus_aoa_capture_slow.lib``
+     - slow
+     - ``capture``
+     - ``views``
+     - stuck-at capture at 25 MHz, setup
+   * - ``nembus_aoa_capture_fast.lib``
+     - fast
+     - ``capture``
+     - ``views``
+     - stuck-at capture at 25 MHz, hold
+   * - ``nembus_aoa_func_slow.sdc``, ``nembus_aoa_func_fast.sdc``
+     - slow, fast
+     - ``func``
+     - ``views``
+     - the block's constraints with every port delay written as a number from ``clk``
+   * - ``nembus_aoa_shift_slow.sdc``, ``nembus_aoa_shift_fast.sdc``
+     - slow, fast
+     - ``shift``
+     - ``views``
+     - as above
+   * - ``nembus_aoa_capture_slow.sdc``, ``nembus_aoa_capture_fast.sdc``
+     - slow, fast
+     - ``capture``
+     - ``views``
+     - as above
+
+The slow corner is 1.08 V and 125 C, and the fast corner 1.32 V and -40 C. Every model
+names its cell ``nembus_aoa``, so a timing run loads one mode's models. The models
+leave ``scan_en`` and ``test_mode`` as pins without arcs, and the chip's constraints
+must hold them as the block's SDCs do: 0 and 0 in ``func``, 1 and 1 in ``shift``, 0 and
+1 in ``capture``. The capture models differ from the functional ones at ``rst_n``,
+which reaches every register directly in the test modes. The shift models keep the
+functional input arcs, because the kit's scan flop has no condition on its data check.
+
+The hand-off SDCs source nothing. The project's own SDCs give the port budgets from the
+mean clock arrival at the registers, which only a timing run of this layout can find,
+so the hand-off SDCs write each budget out for one corner: input delays add the
+arrival and output delays subtract it, late for ``-max`` and early for ``-min``. Their
+first lines name the register and the arrivals used. Timed on the routed block, every
+port's setup and hold slack equals the project's within 1 ps in every mode at both
+corners (``check-handoff-sdc``).
 
 The chip can time the block from the Liberty models, or flat from the netlist and
-SPEF.
+SPEF with the hand-off SDCs.

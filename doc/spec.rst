@@ -421,8 +421,12 @@ multiplexers.
 
 Across an abutment the path is one instance's east register to the next one's west
 register. Each side is built to its own 3.0 ns budget, and with both registers at the
-pins each side takes well under 1.5 ns. The two-instance check on the Liberty models
-confirms the pair at both corners.
+pins each side takes well under 1.5 ns. A pair of instances is timed at both corners on
+the Liberty models and flat from the routed netlists, with the clock propagated and
+the same arrival at both ``clk`` pins. The stream's hold slack at the fast corner, about
+0.31 ns, sets the skew that the chip may allow between neighbours' ``clk`` pins, 0.25 ns
+(nembus-aoa integration notes, section Abutment and the stream). Both checks require
+the stream's setup and hold slack to cover that skew.
 
 Memory read paths
 ~~~~~~~~~~~~~~~~~
@@ -640,9 +644,10 @@ Static IR drop must stay within 3% of the 1.20 V supply on each rail, 36 mV on `
 and 36 mV on ``VSS``. The drops of the block and of the chip add, and we share the
 limit between the levels at the chip's TopMetal2 straps: the block's share is measured
 from its TopMetal1 straps down to every cell and macro pin, and the chip's grid down to
-the straps takes a separate share of the chip's budget. The sign-off command feeds each
-rail over the whole length of its TopMetal1 straps and reads 0.11% (1.3 mV at 44.4 mW,
-run signoff-1). If the chip instead contacts the straps only where one ``VDD`` and one
+the straps takes a separate share of the chip's budget. We give the block 0.5% (6 mV
+on each rail) and leave the chip 2.5% (30 mV). The sign-off command feeds each rail
+over the whole length of its TopMetal1 straps and reads 0.14% (1.7 mV at 44.4 mW, run
+signoff-4), well inside the block's share. If the chip instead contacts the straps only where one ``VDD`` and one
 ``VSS`` TopMetal2 strap cross them in every 200 um of height, each strap carries about
 0.65 mA over at most 100 um to a contact, and TopMetal1's 0.021 ohm per square adds
 about 0.03 mV (estimate). The chip must provide at least these straps.
@@ -690,8 +695,8 @@ Targets
      - within 50 ps of the routed block at every port
      - own script
    * - abutted pair
-     - setup and hold at both corners
-     - own script
+     - setup and hold at both corners, each slack at least the 0.25 ns of neighbour skew
+     - own scripts, on the models and flat
    * - pilot loop latency
      - at most 8 cycles to the NCO
      - testbench assertion

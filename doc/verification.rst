@@ -127,8 +127,12 @@ The bench cannot reach inside the DUT, so the review's internal figures (five cy
 from the read register to the NCO, seven round the loop, no fit read and dwell-sum
 access on one bank, no memory access next to a BIST_EN edge) are covered here only by
 their effect on the ports. Holding them directly needs assertions in the RTL. Scan
-shift and capture are checked by the sign-off scripts, not by this bench. The bench
-runs with the planned eight lanes only, since it does not override parameters.
+shift and capture are checked by the sign-off scripts, not by this bench. The sign-off command runs the bench with the planned eight lanes, since that build
+does not override parameters. Built with ``AOA_LANES`` set to 4, the bench runs every
+run at four lanes, and ``make bench-lanes4`` passed all 11 with ``scan_cycles`` 16,384
+(run lanes_4). Coverage, mutants and netlist runs were not made at four lanes, and no
+accepted dwell in any run has an odd number of samples, which at four lanes gives the
+first receiver of a lane one sample more.
 
 The mutants below survive the sign-off draw. None of them changes anything that
 nembus-aoa interface specifies at the ports, so no run can catch them. The numbers are
