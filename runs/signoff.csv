@@ -1,15 +1,15 @@
 name,figure,value
 nembus_aoa,bench_scan_cycles,16384
-nembus_aoa,cell_area_um2,541807
+nembus_aoa,cell_area_um2,541232
 nembus_aoa,core_area_um2,1.50207e+06
 nembus_aoa,die_area_um2,1.52116e+06
 nembus_aoa,excepted_endpoints,4214
 nembus_aoa,exceptions,12
-nembus_aoa,hold_slack_ns,0.050094
+nembus_aoa,hold_slack_ns,0.067181
 nembus_aoa,max_delays_ns,24
 nembus_aoa,period_ns,7.518
-nembus_aoa,power_mw,44.3598
-nembus_aoa,setup_slack_ns,1.3588
-nembus_aoa,synth_cells,29357
+nembus_aoa,power_mw,44.4277
+nembus_aoa,setup_slack_ns,1.30464
+nembus_aoa,synth_cells,29049
 nembus_aoa,timed_endpoints,28753
-nembus_aoa,wire_length_um,1.84171e+06
+nembus_aoa,wire_length_um,1.86074e+06

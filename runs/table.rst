@@ -89,3 +89,19 @@ RAMs without fill.
      - 0
      - 0
      - 833,633
+   * - ``lanes_4``, synthesis at four lanes, for the bench only
+     - synthesis
+     - estimate met (+0.08)
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - 659,318 (estimate)
+   * - ``signoff-4``, make signoff on a clean clone of 7f4399f, same layout, hand-off checks
+     - sign-off, SIGNOFF PASS (lock not compared)
+     - 0 (worst +1.305)
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 833,633
