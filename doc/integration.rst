@@ -233,11 +233,13 @@ block's own tree reaches every flop and memory clock pin with these delays from 
      - 0.503 ns
      - 0.133 ns
 
-The port budgets count from the mean arrival at the registers, which is 1.13 ns at the
-slow corner and 0.47 ns at the fast one, late edges. The Liberty models carry the tree
-as minimum and maximum clock-tree arcs on ``clk``, so a chip tree that is balanced to
-the models' ``clk`` pins needs no further offset. Neighbours' ``clk`` pins may differ
-by at most 0.25 ns (see Abutment and the stream).
+The port budgets count from the mean arrival at the registers. The hand-off SDCs
+take it as the late arrival at the register nearest the mean, 1.13 ns at the slow
+corner and 0.47 ns at the fast one with the views' SPEF. The Liberty models carry the
+block's tree as minimum and maximum clock-tree arcs on ``clk``. A chip tree that drives
+the chip's own registers next to the block should treat each instance's ``clk`` pin as
+a sink with that insertion delay, so that the two are balanced. Neighbours' ``clk``
+pins may differ by at most 0.25 ns (see Abutment and the stream).
 
 Scan and test
 -------------

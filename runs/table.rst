@@ -105,3 +105,11 @@ RAMs without fill.
      - 0
      - 0
      - 833,633
+   * - ``release-1.0``, make signoff and the release run on a clean clone of 122004d
+     - release, SIGNOFF PASS twice, nothing open
+     - 0 (worst +1.305)
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 833,633
