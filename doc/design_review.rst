@@ -151,3 +151,57 @@ orientations, the pin counts on every edge, the memory read paths (about 1.3 ns 
 slack), the abutted stream paths with their zero minimum delays, both accumulator
 widths, the hop count over four instances and a clock insertion of about 2.0 to
 2.6 ns, and found them sound.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the written row-group count to the result header as an ECO on the
+routed database of release 1.0 (nembus-aoa specification, section Release 1.1). The
+ECO plan was reviewed in the same way before it was carried out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 32 25
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - The view and model scripts read the 1.0 database through the flow settings,
+       and only the GDS copy followed the make variable. Views made for 1.1 would
+       pair the 1.1 GDS with the 1.0 abstract, netlist, parasitics and models, whose
+       ``res_data[21:16]`` have no count, and every views check would compare 1.0
+       with 1.0 and pass.
+     - serious
+     - The view scripts take the database folder from make (``build/pd`` by default).
+       The 1.0 views rebuilt after that change equal the earlier ones, and the 1.1
+       hand-off netlist is proved equal to the resynthesized copy.
+     - ``make equivalence-eco1``; the views, abutment and hand-off SDC checks in
+       ``make checks-eco1``; run eco1
+   * - E2
+     - The abstract's obstructions are grown from the wires and merged, so an ECO
+       wire through an empty stretch adds an obstruction and a removed 1.0 wire can
+       take one away. A byte compare of the 1.0 and 1.1 LEFs fails a correct ECO.
+     - moderate
+     - The comparison holds the size, every pin (shape, layer, antenna figures) and
+       the open keep-out, and lets obstructions differ. The chip takes the 1.1 LEF.
+     - ``make check-lef-compare``, and ``check-lef-compare-negative`` with a pin
+       moved by 5 nm
+   * - E3
+     - The plan gave the count 7.1 ns and left out clock-to-output, the scan flop's
+       setup of 0.3 to 0.5 ns, the OCV derate and the ``res_ready`` load-enable
+       multiplexer. About 6.0 ns is left, against 3.7 to 4.3 ns for a 32-input count.
+     - minor
+     - The budget is corrected, and the path is timed on the 1.0 placement before
+       the ECO runs.
+     - ``make eco1-path``, and the ECO's sign-off slack, in run eco1
+   * - E4
+     - G is at most 32, which fits in ``[21:16]``, and bit 22 is zero for every G.
+       Rewiring seven cones would add and remove cells for nothing and skew the
+       ECO's cell bounds.
+     - minor
+     - Six cones are rewired, and bit 22 keeps its 1.0 cone.
+     - the cell lists of run eco1, and the frozen check's figures against the
+       configuration's bounds

@@ -369,7 +369,7 @@ A fit sends four words, in order:
      - ``res_data``
    * - header
      - 1
-     - ``[31:24]`` sequence number, ``[23]`` lock, ``[22:16]`` zero, ``[15:8]`` overrun count, ``[7:0]`` short-dwell count
+     - ``[31:24]`` sequence number, ``[23]`` lock, ``[22]`` zero, ``[21:16]`` written row groups G, ``[15:8]`` overrun count, ``[7:0]`` short-dwell count
    * - piston
      - 0
      - P
@@ -382,9 +382,19 @@ A fit sends four words, in order:
 
 The sequence number is 0 for the first fit after a reset or memory test and goes up
 by one for each fit. Both counts saturate at 255 and clear only at a reset or memory
-test. The lock bit and the counts are taken when the fit starts. A fit takes about 1,050
-cycles. The fit engine is busy from its start until the controller has taken the fourth
-word, so a controller that stalls can cause overruns.
+test. The lock bit and the counts are taken when the fit starts. A fit takes about
+1,050 cycles. The fit engine is busy from its start until the controller has taken the
+fourth word, so a controller that stalls can cause overruns.
+
+G is the number of row groups written in the integration that the fit reads, 0 to
+32. A row group is the eight subarrays of one dwell index, and it is written when a
+dwell of that index, in any scan of the integration, was not dropped. G is taken
+when the fit starts, like the other header fields, so neither a later integration nor
+an overrun changes a header already started. A group that G leaves out added
+nothing to P, E and N, so a fit with G below 32 is biased, and the controller can drop
+or rescale it. An integration whose every dwell was dropped still sends its four
+words, with G = 0 and P = E = N = 0. Release 1.0 sends zero in ``[21:16]``, and G
+first appears in release 1.1, the block after its first ECO.
 
 A word is transferred at each edge at which ``res_valid`` and ``res_ready`` are both
 high. ``res_ready`` acts on the output register directly, so the next word can follow

@@ -212,6 +212,15 @@ ride through the pipeline. The calibration offset is subtracted modulo a turn, a
 products into three 40-bit accumulators. After the last subarray the sums are rounded
 to 32 bits and sent as four words.
 
+The header word carries the fields that were taken at the start, and from release 1.1
+the number of written row groups G in bits ``[21:16]`` (release 1.0 sends zero there).
+G is the population count of ``fit_written``, the 32 written flags of the finished
+bank. ``aoa_dwell_sums`` loads them at the bank swap that starts the fit and holds them
+until the next fit starts, and that cannot happen before the controller has taken the
+fourth word, so the count needs no register of its own. ``aoa_group_count`` adds the
+flags in a tree of five levels, and its six bits reach the result register through the
+header select.
+
 The result words leave from registers at the north pins. ``res_ready`` drives their
 load enable directly, which is the one place where a port reaches logic without a
 register at its pin. A registered ready would show a taken word for a second cycle and
@@ -553,7 +562,10 @@ The core width is the square root of 1.5 times that area, rounded up to whole si
 and its height follows, rounded up to whole rows. That gives a core of 1,499.52 x
 1,001.70 um. The core is inset from the die by eight sites at the west and east and by
 one row at the north and south, so the frozen die is 1,507.20 x 1,009.26 um (1.49:1,
-1.521 mm2). The placed design reads 52.88% at global placement by the definition above.
+1.521 mm2). The placed design reads 52.88% at global placement by the definition above. The
+floorplan and utilisation checks hold it to 53% within one point. A point is about
+15,000 um2 of the core, or 2% of the placed area, which is the most that a late fix
+may add before the frozen outline is in question.
 The sign-off report counts the keep-out and the repair cells in its own figure and
 reads higher.
 
@@ -671,7 +683,7 @@ Targets
      - at most 2.7 ns and 0.6 ns
      - own script
    * - utilisation
-     - 53%, 52% to 54% at global placement
+     - 53% at global placement, within the tolerance given in Outline
      - own script
    * - keep-out
      - 120 x 120 um, no cells, no Metal1 to Metal4
@@ -703,3 +715,65 @@ Targets
    * - ``scan_cycles``
      - at most 16,384
      - testbench workload run
+
+Release 1.1
+-----------
+
+Release 1.1 is the block after its first functional change, made as an ECO on the
+routed database of release 1.0, whose RTL, scripts and database stay as they are.
+
+The change
+~~~~~~~~~~
+
+The stored least-squares rows assume all 256 subarrays. When dwells are dropped their
+row groups stay unwritten and add nothing, so the fit is biased, and in 1.0 the
+beam-steering controller cannot tell such a fit from a whole one. In 1.1 the header
+carries G, the number of written row groups, in bits ``[21:16]`` (nembus-aoa interface,
+section Fit and result words). G is at most 32, which six bits hold, so bit 22 stays
+zero and keeps its 1.0 logic. The count is formed from the held ``fit_written`` flags
+without a register, so no flop, clock-tree sink or scan chain changes.
+
+Count path budget
+~~~~~~~~~~~~~~~~~
+
+The count runs from the ``fit_written`` registers to the result word in one cycle. Of
+the 7.518 ns period, the setup uncertainty takes 0.23 ns, clock-to-output about
+0.45 ns, the scan flop's setup 0.3 to 0.5 ns, the 5% derate on the clock and data
+about 0.35 ns, and the ``res_ready`` load-enable multiplexer about 0.35 ns. That leaves
+about 6.0 ns for the count, its wires and the header select. A 32-input count is 10 to
+12 XOR or majority stages, about 3.7 to 4.3 ns at the slow corner, so the path needs no
+exception. In the 1.0 placement the written flags sit near the middle of the die
+(x = 650 to 730 um, y = 720 to 855 um) and the result word at the north pins near
+x = 1,300 um, so the count's six bits travel about 600 um. The path was timed on that
+placement before the ECO (``make eco1-path``), and its figures are in run eco1.
+
+Applying the ECO
+~~~~~~~~~~~~~~~~
+
+The RTL and testbench changes are patches in ``eco/eco1/``, which make applies to a
+copy of the sources in ``build/eco1/src``. The copy is synthesized with the frozen
+synthesis script and settings, and that netlist is the reference for the ECO's
+equivalence check. The ECO stage then works on the 1.0 routed database:
+
+#. It finds the 32 ``fit_written`` registers and the 32 result-word registers by name,
+   and reads the next-state cones of the six result-word registers of bits
+   ``[21:16]`` from the resynthesized netlist, from their D pins back to registers and
+   ports.
+#. It adds the cone cells in order from their sources. A cell whose function and
+   inputs equal those of an existing cell is that cell, so only the logic that the
+   change needs is added.
+#. It connects the six D pins to the new cones, and removes the start cells that then
+   drive nothing. Each removed cell is listed in the run record.
+#. New cells go onto the filler run nearest the middle of what they connect to, and
+   the rest of the run is filled again, so no other cell moves.
+#. The router takes the touched nets incrementally. Repair runs with every start cell
+   and untouched net held, so it sizes and buffers the new logic alone, and its
+   buffers also go onto filler sites. Detailed routing, the checks of the routed block
+   and the GDS follow.
+
+The database is saved after each step. The sign-off configuration of 1.1 includes
+the same limits as the block's, starts its frozen check from the 1.0 routed layout
+with ports, pins, pin order, outline and clock tree held, and bounds the cells
+added, removed, moved and resized. Ports, pins and outline are unchanged, so the 1.1
+abstract must equal the 1.0 abstract in size, every pin and the open keep-out, while
+its obstructions may differ with the rerouted wires. The chip takes the 1.1 abstract.
