@@ -56,6 +56,10 @@ equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.yaml
 PNR_THREADS ?= 8
 PNR := laypnr -threads $(PNR_THREADS) -exit
 
+# The ECO stage's timing repair takes laypnr's -few_cells, which sizes only the
+# cells of failing paths instead of every cell that it may change.
+export ECO_REPAIR_OPTIONS := -few_cells
+
 # The design tools must be installed; a missing one fails the build at once.
 DESIGN_TOOLS := gatesyn laypnr poppy eqcheck
 $(foreach tool,$(DESIGN_TOOLS),$(if $(shell command -v $(tool)),,$(error $(tool) is not installed)))
