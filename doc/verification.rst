@@ -136,10 +136,14 @@ first receiver of a lane one sample more.
 
 The mutants below survive the sign-off draw. None of them changes anything that
 nembus-aoa interface specifies at the ports, so no run can catch them. The numbers are
-those of the default draw. Mutant 6 survives only in some whole runs: its proof ends
-near the prover's time limit, so it was a survivor in the run recorded as
+those of the default draw. The draw first asks a prover whether a mutant is equivalent
+and replaces the ones it proves, so which mutants are drawn and which survive varies
+from run to run with the prover's time limit and the machine's load. The table lists
+every survivor seen in a whole run. Mutant 6 survived in the run recorded as
 ``glitch_guard`` (26 of 30 caught) and was proved and replaced in ``signoff-3`` (27 of
-30).
+30). Mutant 96 survived in a whole ``make signoff`` of commit 22ea629 on a loaded
+machine, in which mutant 98 was proved equivalent and replaced, so the control draw
+caught 18 of 20.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +186,11 @@ near the prover's time limit, so it was a survivor in the run recorded as
      - The RAM then returns the row it has just written. That value sits in the read
        register between the use of one row's read and the arrival of the next, so no
        add and no fit uses it.
+   * - 96
+     - The fit engine's CORDIC start registers (``start_x`` and the rest) load at every
+       edge of the gated clock, not only in the fourth cycle of each subarray.
+     - They are read only in the first cycle of the next four, and both versions load
+       them at the edge before it, so the extra loads are overwritten before any use. A
+       wait for a coefficient write closes the gate and adds no edge. At a fit's start
+       the first cycle is not live, because ``start_live`` clears, so the value read
+       there adds nothing either.
