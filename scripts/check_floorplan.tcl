@@ -4,7 +4,7 @@ source flow/settings.tcl
 
 # Targets of the specification
 set utilization_target 53.0
-set utilization_tolerance 1.0
+set utilization_tolerance $::env(UTILISATION_TOLERANCE_PCT)
 set keepout_target 120.0
 set aspect_range {1.4 1.6}
 set chain_target 8

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 
 set target_pct 53.0
-set tolerance_pct 1.5
+set tolerance_pct $::env(UTILISATION_TOLERANCE_PCT)
 
 proc fail {text} {
     puts "FAIL utilisation: $text"

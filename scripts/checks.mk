@@ -20,6 +20,10 @@ CHECK_LEFS := $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
     $(foreach ram,$(CHECK_RAMS),$(CHECK_KIT)/sg13g2_sram/lef/$(ram).lef)
 CHECK_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
+# Utilisation at global placement may stray this far from 53%, in points.
+UTILISATION_TOLERANCE_PCT := 1.0
+export UTILISATION_TOLERANCE_PCT
+
 # Inputs, each a make variable
 XCHECK_NETLIST ?= build/synth/nembus_aoa.v
 SCAN_NETLIST ?= build/pd/4_place.v
@@ -197,8 +201,8 @@ bench-lanes4: $(CHECK_RTL) $(BENCH_FILES)
 # The tester switches scan_en at the clk falling edge, half the 40 ns test period
 # after a rising edge at the pin, which must lie inside its setup and hold window
 # at both corners.
-SCAN_EN_INPUTS := build/views/nembus_aoa.v build/views/nembus_aoa_slow.spef build/views/nembus_aoa_fast.spef
-SCAN_EN_CHECK = SCAN_EN_NETLIST=build/views/nembus_aoa.v SCAN_EN_SPEF=build/views/nembus_aoa_$(1).spef \
+SCAN_EN_INPUTS := $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_slow.spef $(VIEWS)/nembus_aoa_fast.spef
+SCAN_EN_CHECK = SCAN_EN_NETLIST=$(VIEWS)/nembus_aoa.v SCAN_EN_SPEF=$(VIEWS)/nembus_aoa_$(1).spef \
     SCAN_EN_SDC=constraints/shift.sdc SCAN_EN_CORNER=$(1) SCAN_EN_SWITCH_NS=$(2) SCAN_EN_WORK=$(CHECKS)/scan_enable \
     timeout $(CHECK_TIMEOUT) sta -no_splash -threads 2 -exit scripts/check_scan_enable.tcl
 
