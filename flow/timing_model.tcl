@@ -11,7 +11,7 @@ set model nembus_aoa_${mode}_$corner
 foreach lib [dict get $corner_libs $corner] {
     read_liberty $lib
 }
-read_db $build/final.odb
+read_db $::env(VIEWS_DB)/final.odb
 
 # Constraints
 # The SPEF is read ahead of the constraints, so that the port delays refer to

@@ -2,7 +2,7 @@
 source flow/settings.tcl
 
 set views $::env(VIEWS_DIR)
-read_db $build/final.odb
+read_db $::env(VIEWS_DB)/final.odb
 
 # Netlist
 write_verilog $views/nembus_aoa.v
