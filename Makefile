@@ -3,10 +3,17 @@
 # Every result, from the committed files
 .DEFAULT_GOAL := all
 
+# The layout, and the database and folder of the hand-off views, which make
+# can point at another release's database.
+PD := build/pd
+ECO := build/eco1
+VIEWS ?= build/views
+VIEWS_DB ?= $(PD)
+
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/lef_compare.mk
 
-PD := build/pd
 OPENROAD := openroad -threads 8 -exit
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
@@ -88,11 +95,11 @@ early: $(PD)/4_place.odb
 # The function checks, the flow through placement, equivalence of the placed
 # netlist, the early constraint check, and the floorplan and own checks with
 # their bad inputs. Each step stops the run when it fails.
-CI_STEPS := ci-function place ci-equivalence early check-floorplan check-floorplan-fails \
+CI_STEPS := ci-function ci-eco1 place ci-equivalence early check-floorplan check-floorplan-fails \
     check-xcheck check-xcheck-negative check-lanes check-lanes-negative check-scan check-scan-negative \
     check-utilisation check-utilisation-negative check-stream-pins check-stream-pins-negative
 
-.PHONY: ci ci-function ci-equivalence
+.PHONY: ci ci-function ci-eco1 ci-equivalence
 ci:
 	@for step in $(CI_STEPS); do \
 	    $(MAKE) --no-print-directory $$step || { echo "ci: step $$step failed"; exit 1; }; \
@@ -105,6 +112,10 @@ ci:
 # CI gives it one core. That takes about nine minutes.
 ci-function:
 	signoff run signoff/nembus_aoa.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_function -j 1
+
+# The first ECO's configuration on its patched copy of the sources
+ci-eco1: $(ECO)/design.json
+	signoff run signoff/nembus_aoa_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1 -j 4
 
 ci-equivalence: $(PD)/4_place.odb
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PD)/4_place.v EQ_DIR=build/equivalence_place
@@ -142,16 +153,21 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 RAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(PD)/gds.inputs: $(PD)/final.def flow/gds.py FORCE
-	$(inputs)
-$(PD)/final.gds: $(PD)/gds.inputs
-	$(KLAYOUT_PYTHON) flow/gds.py --def $(PD)/final.def --out $@ --top nembus_aoa \
+# $(call stream_gds,FOLDER): FOLDER/final.def to FOLDER/final.gds
+define stream_gds
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(1)/final.def --out $(1)/final.gds --top nembus_aoa \
 	    --layer-map $(PLATFORM_DIR)/sg13g2.map \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	    $(foreach ram,$(RAMS),--lef $(KIT_REF)/sg13g2_sram/lef/$(ram).lef --gds $(KIT_REF)/sg13g2_sram/gds/$(ram).gds) \
 	    --gds $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-	    --allow-empty '$(RAM_EMPTY_CELLS)' > $(PD)/gds.log 2>&1 || { tail -n 20 $(PD)/gds.log; exit 1; }
-	@grep '^gds:' $(PD)/gds.log
+	    --allow-empty '$(RAM_EMPTY_CELLS)' > $(1)/gds.log 2>&1 || { tail -n 20 $(1)/gds.log; exit 1; }
+	@grep '^gds:' $(1)/gds.log
+endef
+
+$(PD)/gds.inputs: $(PD)/final.def flow/gds.py FORCE
+	$(inputs)
+$(PD)/final.gds: $(PD)/gds.inputs
+	$(call stream_gds,$(PD))
 
 # Picture of the routed layout
 picture-routed: doc/layout.png
@@ -171,7 +187,6 @@ doc/layout.png: $(PD)/picture_routed.inputs
 # mode's constraints without their set_driving_cell line, which would otherwise
 # add the clock port's driver to every arc.
 .PHONY: views
-VIEWS := build/views
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift capture
 VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
@@ -184,15 +199,15 @@ views: $(VIEWS)/nembus_aoa.gds $(VIEWS)/nembus_aoa.lef $(VIEWS)/nembus_aoa.v \
     $(VIEW_MODELS:%=$(VIEWS)/nembus_aoa_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/nembus_aoa_%.spef) \
     $(HANDOFF_SDCS)
 
-$(VIEWS)/nembus_aoa.gds: $(PD)/final.gds
+$(VIEWS)/nembus_aoa.gds: $(VIEWS_DB)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/views.inputs: $(PD)/final.odb flow/settings.tcl flow/views.tcl FORCE
+$(VIEWS)/views.inputs: $(VIEWS_DB)/final.odb flow/settings.tcl flow/views.tcl FORCE
 	$(inputs)
 $(VIEWS)/work/abstract.lef $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_nominal.spef &: $(VIEWS)/views.inputs
 	@mkdir -p $(VIEWS)/work
-	VIEWS_DIR=$(VIEWS) $(PNR) flow/views.tcl > $(VIEWS)/views.log 2>&1 || { tail -n 30 $(VIEWS)/views.log; exit 1; }
+	VIEWS_DIR=$(VIEWS) VIEWS_DB=$(VIEWS_DB) $(PNR) flow/views.tcl > $(VIEWS)/views.log 2>&1 || { tail -n 30 $(VIEWS)/views.log; exit 1; }
 
 $(VIEW_CORNERS:%=$(VIEWS)/nembus_aoa_%.spef): $(VIEWS)/nembus_aoa_%.spef: $(VIEWS)/nembus_aoa_nominal.spef
 	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
@@ -206,7 +221,7 @@ $(VIEW_MODES:%=$(VIEWS)/work/model_%.sdc): $(VIEWS)/work/model_%.sdc: constraint
 define liberty_model
 $(VIEWS)/nembus_aoa_$(1)_$(2).lib: $(VIEWS)/nembus_aoa_$(2).spef $(VIEWS)/work/model_$(1).sdc $(VIEWS)/views.inputs \
     flow/timing_model.tcl
-	VIEWS_DIR=$(VIEWS) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) $(PNR) flow/timing_model.tcl > $(VIEWS)/model_$(1)_$(2).log 2>&1 \
+	VIEWS_DIR=$(VIEWS) VIEWS_DB=$(VIEWS_DB) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) $(PNR) flow/timing_model.tcl > $(VIEWS)/model_$(1)_$(2).log 2>&1 \
 	    || { tail -n 30 $(VIEWS)/model_$(1)_$(2).log; exit 1; }
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_model,$(mode),$(corner)))))
@@ -217,7 +232,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call libe
 # figures are compared.
 .PHONY: check-views check-views-negative check-abutment check-abutment-negative check-abutment-flat \
     check-abutment-flat-negative
-VIEW_CHECKS := build/checks/views
+VIEW_CHECKS ?= build/checks/views
 CHECK_STA = timeout $(CHECK_TIMEOUT) sta -no_splash -threads 2 -exit
 
 # $(call view_tables,MODE,CORNER)
@@ -328,9 +343,9 @@ SIGNOFF_NEGATIVE_CHECKS := check-views-negative check-abutment-negative check-ab
     check-lef-antenna-negative check-handoff-sdc-negative check-scan-enable-negative
 
 # The own checks read the routed block and its views here.
-FINAL_CHECK_INPUTS := XCHECK_NETLIST=$(PD)/final.v SCAN_NETLIST=$(PD)/final.v \
-    CLOCK_DEF=$(PD)/final.def CLOCK_SPEF_SLOW=$(VIEWS)/nembus_aoa_slow.spef CLOCK_SPEF_FAST=$(VIEWS)/nembus_aoa_fast.spef \
-    PINS_DEF=$(PD)/final.def PINS_LEF=$(VIEWS)/nembus_aoa.lef
+FINAL_CHECK_INPUTS = XCHECK_NETLIST=$(VIEWS_DB)/final.v SCAN_NETLIST=$(VIEWS_DB)/final.v \
+    CLOCK_DEF=$(VIEWS_DB)/final.def CLOCK_SPEF_SLOW=$(VIEWS)/nembus_aoa_slow.spef \
+    CLOCK_SPEF_FAST=$(VIEWS)/nembus_aoa_fast.spef PINS_DEF=$(VIEWS_DB)/final.def PINS_LEF=$(VIEWS)/nembus_aoa.lef
 
 signoff-checks: all
 	@for step in $(SIGNOFF_CHECKS) $(SIGNOFF_NEGATIVE_CHECKS); do \
@@ -347,3 +362,5 @@ signoff: signoff-checks
 .PHONY: release
 release:
 	signoff run signoff/nembus_aoa.toml --release --out build/signoff/release -j 8
+
+include flow/eco1.mk

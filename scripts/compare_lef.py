@@ -1,0 +1,325 @@
+#!/usr/bin/env python3
+"""Compare the block abstract of two releases: outline, pins and antenna figures must match."""
+
+import argparse
+import sys
+from collections import Counter, defaultdict
+from decimal import Decimal, InvalidOperation
+
+OUTLINE = ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE")
+PIN_STATEMENTS = ("DIRECTION", "USE", "SHAPE")
+# The antenna model applies to the gate figures that follow it.
+MODEL_FIGURES = {"ANTENNAGATEAREA", "ANTENNAMAXAREACAR", "ANTENNAMAXSIDEAREACAR", "ANTENNAMAXCUTCAR"}
+SHOWN = 20
+
+
+class Failure(Exception):
+    pass
+
+
+def number(where, word):
+    try:
+        value = Decimal(word)
+    except InvalidOperation:
+        raise Failure(f"{where}: {word} is not a number") from None
+    if not value.is_finite():
+        raise Failure(f"{where}: {word} is not a number")
+    return value
+
+
+def values(words):
+    """Words of a statement, with the numbers as numbers."""
+    output = []
+    for word in words:
+        try:
+            output.append(Decimal(word))
+        except InvalidOperation:
+            output.append(word)
+    return tuple(output)
+
+
+def statements(path):
+    """Every statement as (line number, words) without its ';'. A RECT or POLYGON may run over lines."""
+    try:
+        with open(path) as lef:
+            lines = lef.readlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise Failure(f"cannot read {path}: {error}") from None
+
+    pending = None
+    for index, text in enumerate(lines, 1):
+        words = text.split("#")[0].replace(";", " ; ").split()
+        if pending:
+            pending[1].extend(words)
+        elif words and words[0] in ("RECT", "POLYGON") and words[-1] != ";":
+            pending = (index, words)
+        elif words:
+            yield index, words[:-1] if words[-1] == ";" else words
+        if pending and pending[1][-1] == ";":
+            yield pending[0], pending[1][:-1]
+            pending = None
+    if pending:
+        raise Failure(f"{path} line {pending[0]}: {pending[1][0]} without ';'")
+
+
+def shape(where, words, dbu):
+    """A RECT or POLYGON as (kind, mask, coordinates), the RECT with its corners ordered."""
+    mask = None
+    coordinates = words[1:]
+    if coordinates[:1] == ["MASK"]:
+        if len(coordinates) < 2:
+            raise Failure(f"{where}: cannot parse {' '.join(words)}")
+        mask = coordinates[1]
+        coordinates = coordinates[2:]
+    points = [number(where, word) for word in coordinates]
+    for value in points:
+        if (value * dbu) % 1:
+            raise Failure(f"{where}: {value} is off the {dbu} per um database grid")
+    if words[0] == "RECT":
+        if len(points) != 4:
+            raise Failure(f"{where}: cannot parse {' '.join(words)}")
+        left, right = sorted(points[0::2])
+        bottom, top = sorted(points[1::2])
+        return "RECT", mask, (left, bottom, right, top)
+    if len(points) < 6 or len(points) % 2:
+        raise Failure(f"{where}: cannot parse {' '.join(words)}")
+    return "POLYGON", mask, tuple(points)
+
+
+def read_lef(path, name):
+    macro = None
+    dbu = None
+    skip = None
+    pin = None
+    block = None
+    layer = None
+    model = "OXIDE1"
+
+    for line, words in statements(path):
+        where = f"{path} line {line}"
+        text = " ".join(words)
+
+        # Outside the macro
+        if macro is None or skip:
+            if skip:
+                skip = None if words == ["END", skip] else skip
+            elif words[:2] == ["DATABASE", "MICRONS"] and len(words) == 3:
+                dbu = number(where, words[2])
+            elif words[0] == "MACRO" and len(words) == 2:
+                if words[1] != name:
+                    skip = words[1]
+                elif dbu is None:
+                    raise Failure(f"{path} gives no DATABASE MICRONS before MACRO {name}")
+                else:
+                    macro = {"dbu": dbu, "outline": {}, "pins": {}, "obs": Counter()}
+            continue
+
+        # Pin and obstruction geometry
+        if block:
+            if words == ["END"]:
+                block = None
+            elif words[0] == "LAYER" and len(words) == 2:
+                layer = words[1]
+            elif words[0] in ("RECT", "POLYGON") and layer:
+                figure = (layer,) + shape(where, words, dbu)
+                (pin["shapes"] if block == "PORT" else macro["obs"])[figure] += 1
+            else:
+                raise Failure(f"{where}: cannot parse {text} in {block}")
+            continue
+
+        # Pin statements
+        if pin:
+            if words == ["END", pin["name"]]:
+                pin = None
+            elif words == ["PORT"]:
+                block = "PORT"
+                layer = None
+                pin["ports"] += 1
+            elif words[0] in PIN_STATEMENTS and len(words) >= 2 and words[0] not in pin["statements"]:
+                pin["statements"][words[0]] = tuple(words[1:])
+            elif words[0] == "ANTENNAMODEL" and len(words) == 2:
+                model = words[1]
+            elif words[0].startswith("ANTENNA") and len(words) in (2, 4) and words[2:3] in ([], ["LAYER"]):
+                scope = model if words[0] in MODEL_FIGURES else None
+                on_layer = words[3] if len(words) == 4 else None
+                pin["antenna"][(words[0], scope, on_layer)].append(number(where, words[1]))
+            else:
+                raise Failure(f"{where}: cannot parse {text} in PIN {pin['name']}")
+            continue
+
+        # Macro statements
+        if words == ["END", name]:
+            return macro
+        if words[0] == "PIN" and len(words) == 2:
+            if words[1] in macro["pins"]:
+                raise Failure(f"{where}: PIN {words[1]} is given twice")
+            pin = macro["pins"][words[1]] = {"name": words[1], "statements": {}, "antenna": defaultdict(list),
+                                            "shapes": Counter(), "ports": 0}
+            model = "OXIDE1"
+        elif words == ["OBS"]:
+            block = "OBS"
+            layer = None
+        elif words[0] in OUTLINE and len(words) >= 2 and words[0] not in macro["outline"]:
+            macro["outline"][words[0]] = values(words[1:])
+        else:
+            raise Failure(f"{where}: cannot parse {text} in MACRO {name}")
+
+    if macro:
+        raise Failure(f"{path} ends inside MACRO {name}")
+    raise Failure(f"{path} has no MACRO {name}")
+
+
+def values_text(words):
+    if words is None:
+        return "none"
+    return " ".join(str(word) for word in words)
+
+
+def changed(old, new):
+    return f"{values_text(old)} before, {values_text(new)} after"
+
+
+def show(figure):
+    layer, kind, mask, points = figure
+    return " ".join([layer, kind] + (["MASK", mask] if mask else []) + [str(value) for value in points])
+
+
+def outline_box(macro, path):
+    size = macro["outline"].get("SIZE")
+    if not size or len(size) != 3 or size[1] != "BY" or isinstance(size[0], str) or isinstance(size[2], str):
+        raise Failure(f"{path} gives no SIZE for its macro")
+    origin = macro["outline"].get("ORIGIN", (Decimal(0), Decimal(0)))
+    if len(origin) != 2 or any(isinstance(value, str) for value in origin):
+        raise Failure(f"{path} has an ORIGIN that cannot be read")
+    return -origin[0], -origin[1], size[0] - origin[0], size[2] - origin[1]
+
+
+def keepout_shapes(macro, path, size, layers):
+    """Pin and OBS shapes that overlap the north-east keep-out by a positive area."""
+    right, top = outline_box(macro, path)[2:]
+    box = (right - size, top - size, right, top)
+    found = []
+    sources = [("OBS", macro["obs"])] + [(f"PIN {name}", pin["shapes"]) for name, pin in macro["pins"].items()]
+    for source, shapes in sources:
+        for figure in shapes:
+            if figure[0] not in layers:
+                continue
+            # Polygons are tested by their bounding box, which may flag one that only comes near.
+            xs, ys = figure[3][0::2], figure[3][1::2]
+            if min(xs) < box[2] and max(xs) > box[0] and min(ys) < box[3] and max(ys) > box[1]:
+                found.append((source, figure))
+    return box, found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("before")
+    parser.add_argument("after")
+    parser.add_argument("--macro", required=True)
+    parser.add_argument("--keepout-um", type=Decimal, required=True,
+                        help="side of the square keep-out at the north-east corner")
+    parser.add_argument("--keepout-layers", default="Metal1,Metal2,Metal3,Metal4")
+    arguments = parser.parse_args()
+
+    differences = []
+
+    def differ(topic, text):
+        differences.append(topic)
+        print(f"DIFF {text}")
+
+    try:
+        before = read_lef(arguments.before, arguments.macro)
+        after = read_lef(arguments.after, arguments.macro)
+        for path, macro in ((arguments.before, before), (arguments.after, after)):
+            if not macro["pins"]:
+                raise Failure(f"{path} has no pins in MACRO {arguments.macro}")
+        if before["dbu"] != after["dbu"]:
+            raise Failure(f"DATABASE MICRONS is {before['dbu']} before and {after['dbu']} after")
+
+        # Outline
+        for keyword in OUTLINE:
+            old = before["outline"].get(keyword)
+            new = after["outline"].get(keyword)
+            if old != new:
+                differ("outline", f"{keyword} {changed(old, new)}")
+
+        # Pins
+        for name in before["pins"].keys() - after["pins"].keys():
+            differ(f"pin {name}", f"pin {name}: only in before")
+        for name in after["pins"].keys() - before["pins"].keys():
+            differ(f"pin {name}", f"pin {name}: only in after")
+        common = [name for name in before["pins"] if name in after["pins"]]
+        shapes = antenna = 0
+        for name in common:
+            old = before["pins"][name]
+            new = after["pins"][name]
+            for keyword in PIN_STATEMENTS:
+                pair = old["statements"].get(keyword), new["statements"].get(keyword)
+                if pair[0] != pair[1]:
+                    differ(f"pin {name}", f"pin {name}: {keyword} {changed(*pair)}")
+            if old["ports"] != new["ports"]:
+                differ(f"shapes of {name}", f"pin {name}: PORT count {old['ports']} before, {new['ports']} after")
+            for figure in sorted(old["shapes"] - new["shapes"], key=str):
+                differ(f"shapes of {name}", f"pin {name}: {show(figure)} only in before")
+            for figure in sorted(new["shapes"] - old["shapes"], key=str):
+                differ(f"shapes of {name}", f"pin {name}: {show(figure)} only in after")
+            shapes += sum(old["shapes"].values())
+
+            for figure in sorted(old["antenna"].keys() | new["antenna"].keys(), key=str):
+                keyword, model, layer = figure
+                label = " ".join(word for word in (keyword, model, layer and f"LAYER {layer}") if word)
+                pair = old["antenna"].get(figure), new["antenna"].get(figure)
+                if pair[0] != pair[1]:
+                    differ(f"antenna figures of {name}", f"pin {name}: {label} {changed(*pair)}")
+                antenna += len(pair[0] or [])
+
+        # Pin order, as information
+        after_common = [name for name in after["pins"] if name in before["pins"]]
+        order = {name: position for position, name in enumerate(after_common)}
+        moved = [(position, name, order[name]) for position, name in enumerate(common) if order[name] != position]
+        for position, name, new_position in moved[:SHOWN]:
+            print(f"INFO pin {name} is pin {position + 1} of the common pins before and {new_position + 1} after")
+        if len(moved) > SHOWN:
+            print(f"INFO {len(moved) - SHOWN} more pins changed their order")
+
+        # Keep-out, in both abstracts
+        layers = arguments.keepout_layers.split(",")
+        for label, path, macro in (("before", arguments.before, before), ("after", arguments.after, after)):
+            box, found = keepout_shapes(macro, path, arguments.keepout_um, layers)
+            for source, figure in found:
+                differ(f"keep-out on {figure[0]} {label}",
+                       f"keep-out {label}: {source} {show(figure)} lies inside {values_text(box)}")
+
+        # Obstructions, as information
+        removed = before["obs"] - after["obs"]
+        added = after["obs"] - before["obs"]
+        removed_by_layer = Counter()
+        added_by_layer = Counter()
+        for figure, count in removed.items():
+            removed_by_layer[figure[0]] += count
+        for figure, count in added.items():
+            added_by_layer[figure[0]] += count
+        for layer in sorted(removed_by_layer.keys() | added_by_layer.keys()):
+            print(f"INFO OBS {layer}: {removed_by_layer[layer]} removed, {added_by_layer[layer]} added")
+
+    except Failure as failure:
+        print(f"FAIL lef_compare: {failure}")
+        return 1
+
+    print(f"lef_compare: pins {len(before['pins'])} before {len(after['pins'])} after, {len(common)} compared, "
+          f"pin shapes {shapes} compared, antenna figures {antenna} compared, "
+          f"OBS shapes {sum(before['obs'].values())} before {sum(after['obs'].values())} after "
+          f"{sum(removed.values()) + sum(added.values())} differing")
+    if differences:
+        topics = list(dict.fromkeys(differences))
+        more = f" and {len(topics) - 5} more" if len(topics) > 5 else ""
+        count = f"{len(differences)} difference" + ("s" if len(differences) > 1 else "")
+        print(f"FAIL lef_compare: {count} in {', '.join(topics[:5])}{more}")
+        return 1
+    print(f"PASS lef_compare: {arguments.macro} outline, {len(common)} pins and their antenna figures match, "
+          f"keep-out clear on {', '.join(layers)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
