@@ -332,7 +332,7 @@ check-abutment-flat-negative: $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_fast.spe
 
 # Every result and the whole sign-off
 .PHONY: all signoff signoff-checks
-all: synth gds views picture picture-routed
+all: synth gds views picture picture-routed views-eco1
 
 SIGNOFF_CHECKS := check-floorplan check-xcheck check-xcheck-netlist check-scan check-clock-tree \
     check-utilisation check-stream-pins check-views check-abutment check-abutment-flat check-lef-antenna \
@@ -353,14 +353,25 @@ signoff-checks: all
 	done
 
 # SIGNOFF_FLAGS="-j 8 --record" renews runs/signoff.csv with the run's figures.
+# Both releases are judged, each by its own configuration, and the target
+# fails if either does.
 SIGNOFF_FLAGS ?= -j 8
 
-signoff: signoff-checks
+signoff: signoff-checks checks-eco1 equivalence-eco1
+	signoff run signoff/nembus_aoa.toml $(SIGNOFF_FLAGS); first=$$?; \
+	    signoff run signoff/nembus_aoa_eco1.toml $(SIGNOFF_FLAGS); second=$$?; \
+	    test $$first -eq 0 && test $$second -eq 0
+
+# Release 1.0 alone
+.PHONY: signoff-1.0
+signoff-1.0: signoff-checks
 	signoff run signoff/nembus_aoa.toml $(SIGNOFF_FLAGS)
 
 # The release bars, on what make signoff built
 .PHONY: release
 release:
-	signoff run signoff/nembus_aoa.toml --release --out build/signoff/release -j 8
+	signoff run signoff/nembus_aoa.toml --release --out build/signoff/release -j 8; first=$$?; \
+	    signoff run signoff/nembus_aoa_eco1.toml --release --out build/signoff/release_eco1 -j 8; second=$$?; \
+	    test $$first -eq 0 && test $$second -eq 0
 
 include flow/eco1.mk

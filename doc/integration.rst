@@ -326,10 +326,16 @@ block's edge. ``check-lef-antenna`` holds each figure to the cells on its port n
 Views
 -----
 
-``make views`` builds every view into ``build/views``, and ``make signoff`` checks
-them. Each Liberty model was written in a session with only its own corner's
+The chip takes the views of release 1.1. ``make views-eco1`` builds them from the
+ECO's database into ``build/eco1/views``, and ``make views`` builds those of release
+1.0 into ``build/views``, with the same file names. ``make signoff`` checks both sets.
+Release 1.1 keeps the ports, pins, pin order, outline and clock tree of 1.0, so the
+chip's floorplan, pin plan and clock balancing stand as they are. Its LEF differs from
+1.0's only in the obstructions over the rerouted wires, and the header of the result
+words carries G in bits ``[21:16]`` (nembus-aoa interface, section Fit and result
+words). Each Liberty model was written in a session with only its own corner's
 libraries, and each is held to the routed block within 50 ps at every port
-(``check-views``, worst 2.2 ps in run signoff-4).
+(``check-views``, worst 2.2 ps in run signoff-4 for 1.0 and in run eco1 for 1.1).
 
 .. list-table::
    :header-rows: 1

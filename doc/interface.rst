@@ -384,7 +384,9 @@ The sequence number is 0 for the first fit after a reset or memory test and goes
 by one for each fit. Both counts saturate at 255 and clear only at a reset or memory
 test. The lock bit and the counts are taken when the fit starts. A fit takes about
 1,050 cycles. The fit engine is busy from its start until the controller has taken the
-fourth word, so a controller that stalls can cause overruns.
+fourth word, so a controller that stalls can cause overruns, and so can an integration
+shorter than a fit. For example, ``SCANS`` = 1 at a ``DWELL_LEN`` of 32 gives
+integrations of 1,024 cycles, and every second one is dropped.
 
 G is the number of row groups written in the integration that the fit reads, 0 to
 32. A row group is the eight subarrays of one dwell index, and it is written when a

@@ -576,6 +576,7 @@ write_db $eco_dir/1_logic.odb
 
 # Timing of the rewired registers
 set target_pins [lmap target $eco_targets { get_pins [string map {[ \\[ ] \\]} [lindex $target 0]]/[lindex $target 1] }]
+set written_cells [lmap name $written_names { get_cells [string map {[ \\[ ] \\]} $name] }]
 
 proc report_endpoints {stage} {
     set file $::eco_dir/reports/endpoints_$stage.rpt
@@ -587,6 +588,12 @@ proc report_endpoints {stage} {
         lappend summary $line
     }
     close $channel
+
+    # The count path proper, from the written flags
+    set count_path [find_timing_paths -from $::written_cells -to $::target_pins -path_delay max -corner slow]
+    lappend summary [format "count path from the written flags: setup %.3f" [get_property $count_path slack]]
+    report_checks -from $::written_cells -to $::target_pins -path_delay max -corner slow \
+        -fields {slew cap fanout} >> $file
     foreach pin $::target_pins {
         report_checks -to $pin -path_delay max -corner slow -fields {slew cap fanout} >> $file
         report_checks -to $pin -path_delay min -corner fast -fields {slew cap fanout} >> $file
