@@ -625,9 +625,9 @@ foreach object $held {
     $object setDoNotTouch 1
 }
 
-# Setup is repaired where a rewired register has less than 0.5 ns, to keep the
-# count path clear of the block's worst, and hold where one misses the block's
-# own margin of 0.1 ns. Make passes the layout tool's options that keep a
+# Setup is repaired where a rewired register has less than 1.2 ns, so that the
+# new paths stay near the 1.3 ns that release 1.0 left at sign-off, and hold
+# where one misses the block's own margin of 0.1 ns. Make passes the layout tool's options that keep a
 # repair to the failing paths.
 proc worst_endpoint {property} {
     set worst 1e9
@@ -652,8 +652,8 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design
-if {[worst_endpoint slack_max] < 0.5} {
-    repair_timing -setup -setup_margin 0.5 {*}$::env(ECO_REPAIR_OPTIONS)
+if {[worst_endpoint slack_max] < 1.2} {
+    repair_timing -setup -setup_margin 1.2 {*}$::env(ECO_REPAIR_OPTIONS)
 }
 if {[worst_endpoint slack_min] < 0.1} {
     repair_timing -hold -hold_margin 0.1
