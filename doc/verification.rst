@@ -120,6 +120,64 @@ of nembus-aoa design review.
        way and test the rounding.
      -
 
+Release 1.1
+-----------
+
+The bench and model of release 1.1 are the patch ``eco/eco1/2_bench.patch``, applied
+with the RTL patch to the copy of the sources that the ECO's sign-off configuration
+reads. The model computes G when an integration finishes, and every header of every
+run is compared with it, so every run above checks G. A twelfth run covers the
+directed cases, each against the model and against the value listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - case in run ``groups``
+     - G
+   * - every group written
+     - 32
+   * - dwells 0, 13 and 31 cut below 32 samples
+     - 29
+   * - ``SCANS`` 2, groups 5 and 30 dropped in the first scan only, 9 in both, 22 in
+       the second only
+     - 31
+   * - every dwell dropped: four words still sent, P, E and N zero
+     - 0
+   * - a whole integration right after that
+     - 32
+   * - the first fit after a reset in mid-dwell, with groups 0 to 3 written in both
+       banks before it and dropped in this integration
+     - 28
+   * - the first fit after memory test entered in mid-fit and mid-dwell, with groups 0
+       to 7 of the next integration already written
+     - 26
+   * - a fit waiting on ``res_ready`` through two overruns, one before its header is
+       loaded (that integration has G = 6) and one while the header waits (G = 32)
+     - 25
+   * - the next integration, in the reused bank, whose header counts two overruns
+     - 27
+
+Dropped dwells of 31 samples and kept dwells of exactly 32 sit side by side. The
+workload run still prints ``scan_cycles`` 16,384. Faults planted in a scratch copy of
+the patched RTL (G off by one, bit 22 set, G from the accumulating flags, group 31 not
+counted, G cut to five bits, an overrun copying its flags into the waiting fit, and
+flags kept through memory test, reset or between integrations) each failed the
+``groups`` run, and most failed every run. The mutant draw on the patched copy caught
+27 of 30, with one proved equivalent, and 18 of 20 in control logic. Its survivors
+are 14, 16, 26, 93 and 96 of that draw, which are the changes of mutants 13, 15, 25,
+93 and 96 below at the same lines, and a mutant in the new count was caught.
+
+Seeds 5 and 6 of the ``groups`` run fail on the delay line's assertion that its two
+ports never address one row in a cycle, a check of release 1.0 that the ECO does not
+touch. When ``rst_n`` asserts, the write address and ``DELAY`` reset at once, so the
+read address becomes 254, while the write port's registered address and enable
+change only at the next edge. If that registered address is 254, both ports address
+row 254 for one cycle. The read is ignored until the line wraps, so no result
+changes, but the assertion stops the run. About one reset in 256 in mid-traffic can
+meet it, and the ``reset``, ``review`` and ``saturation`` runs carry the same chance
+at other seeds. The sign-off runs use seed 1, which passes.
+
 Not covered
 -----------
 
@@ -127,7 +185,11 @@ The bench cannot reach inside the DUT, so the review's internal figures (five cy
 from the read register to the NCO, seven round the loop, no fit read and dwell-sum
 access on one bank, no memory access next to a BIST_EN edge) are covered here only by
 their effect on the ports. Holding them directly needs assertions in the RTL. Scan
-shift and capture are checked by the sign-off scripts, not by this bench. The sign-off command runs the bench with the planned eight lanes, since that build
+shift and capture are checked by the sign-off scripts, not by this bench. The model
+cannot follow an integration shorter than a fit (for example ``SCANS`` = 1 at a
+``DWELL_LEN`` of 32), where every second integration overruns without a stall. It
+stops with a message that the fit ended too close to the next integration, so no run
+covers that case. The sign-off command runs the bench with the planned eight lanes, since that build
 does not override parameters. Built with ``AOA_LANES`` set to 4, the bench runs every
 run at four lanes, and ``make bench-lanes4`` passed all 11 with ``scan_cycles`` 16,384
 (run lanes_4). Coverage, mutants and netlist runs were not made at four lanes, and no
