@@ -120,7 +120,7 @@ check-utilisation-negative: tests/cases/crowded_core.tcl scripts/check_utilisati
 	@mkdir -p $(CHECKS)
 	CASE_DEF=$(CHECKS)/crowded_core.def $(CHECK_LAYOUT) tests/cases/crowded_core.tcl > $(CHECKS)/crowded_core_build.log 2>&1
 	CHECK_DEF=$(CHECKS)/crowded_core.def $(CHECK_LAYOUT) scripts/check_utilisation.tcl > $(CHECKS)/crowded_core.log 2>&1; \
-	    $(call check_failed,$(CHECKS)/crowded_core.log,FAIL utilisation: .* is outside 53.0% +/- 1.5)
+	    $(call check_failed,$(CHECKS)/crowded_core.log,FAIL utilisation: .* is outside 53.0% +/- $(UTILISATION_TOLERANCE_PCT))
 
 # Stream pins, east against west
 check-stream-pins: $(PINS_DEF) $(PINS_LEF) scripts/check_stream_pins.tcl
