@@ -332,7 +332,7 @@ check-abutment-flat-negative: $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_fast.spe
 
 # Every result and the whole sign-off
 .PHONY: all signoff signoff-checks
-all: synth gds views picture picture-routed views-eco1
+all: synth gds views picture picture-routed views-eco1 picture-eco1
 
 SIGNOFF_CHECKS := check-floorplan check-xcheck check-xcheck-netlist check-scan check-clock-tree \
     check-utilisation check-stream-pins check-views check-abutment check-abutment-flat check-lef-antenna \

@@ -109,3 +109,13 @@ checks-eco1: views-eco1
 	done
 	$(MAKE) --no-print-directory check-lef-compare LEF_BEFORE=$(VIEWS)/nembus_aoa.lef LEF_AFTER=$(ECO)/views/nembus_aoa.lef
 	$(MAKE) --no-print-directory check-lef-compare-negative LEF_BEFORE=$(VIEWS)/nembus_aoa.lef
+
+# Picture of the ECO: the new cells and their nets over the 1.0 layout's RAMs
+.PHONY: picture-eco1
+picture-eco1: doc/layout_eco1.png
+
+$(ECO)/picture.inputs: $(ECO)/final.def flow/settings.tcl flow/picture_eco1.tcl FORCE
+	$(inputs)
+doc/layout_eco1.png: $(ECO)/picture.inputs
+	PICTURE_DEF=$(ECO)/final.def PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/picture_eco1.tcl > $(ECO)/picture.log 2>&1 || { tail -n 20 $(ECO)/picture.log; exit 1; }
