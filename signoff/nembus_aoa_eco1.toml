@@ -92,3 +92,10 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the pilot loop's seven-cycle delay is held by the bench's latency run, on the
+# patched copy that the fault's build makes again
+[[fault]]
+patch = "tests/faults/loop_latency.patch"
+build = "make eco1-src"
+fails = "bench"
