@@ -13,3 +13,17 @@ nembus_aoa,setup_slack_ns,1.30464
 nembus_aoa,synth_cells,29049
 nembus_aoa,timed_endpoints,28753
 nembus_aoa,wire_length_um,1.86074e+06
+nembus_aoa_eco1,bench_scan_cycles,16384
+nembus_aoa_eco1,cell_area_um2,543689
+nembus_aoa_eco1,core_area_um2,1.50207e+06
+nembus_aoa_eco1,die_area_um2,1.52116e+06
+nembus_aoa_eco1,excepted_endpoints,4214
+nembus_aoa_eco1,exceptions,12
+nembus_aoa_eco1,hold_slack_ns,0.067181
+nembus_aoa_eco1,max_delays_ns,24
+nembus_aoa_eco1,period_ns,7.518
+nembus_aoa_eco1,power_mw,44.4345
+nembus_aoa_eco1,setup_slack_ns,0.717165
+nembus_aoa_eco1,synth_cells,29304
+nembus_aoa_eco1,timed_endpoints,28753
+nembus_aoa_eco1,wire_length_um,1.88753e+06
