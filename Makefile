@@ -331,8 +331,10 @@ check-abutment-flat-negative: $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_fast.spe
 	    $(call check_failed,$(VIEW_CHECKS)/abutment_late_clock.log,FAIL abutment_flat: hold slack .* at the fast corner)
 
 # Every result and the whole sign-off
-.PHONY: all signoff signoff-checks
-all: synth gds views picture picture-routed views-eco1 picture-eco1
+# Release 1.0 alone, then the first ECO on its database
+.PHONY: all build-1.0 signoff signoff-checks
+build-1.0: synth gds views picture picture-routed
+all: build-1.0 views-eco1 picture-eco1
 
 SIGNOFF_CHECKS := check-floorplan check-xcheck check-xcheck-netlist check-scan check-clock-tree \
     check-utilisation check-stream-pins check-views check-abutment check-abutment-flat check-lef-antenna \
@@ -347,7 +349,7 @@ FINAL_CHECK_INPUTS = XCHECK_NETLIST=$(VIEWS_DB)/final.v SCAN_NETLIST=$(VIEWS_DB)
     CLOCK_DEF=$(VIEWS_DB)/final.def CLOCK_SPEF_SLOW=$(VIEWS)/nembus_aoa_slow.spef \
     CLOCK_SPEF_FAST=$(VIEWS)/nembus_aoa_fast.spef PINS_DEF=$(VIEWS_DB)/final.def PINS_LEF=$(VIEWS)/nembus_aoa.lef
 
-signoff-checks: all
+signoff-checks: build-1.0
 	@for step in $(SIGNOFF_CHECKS) $(SIGNOFF_NEGATIVE_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step $(FINAL_CHECK_INPUTS) || { echo "signoff: own check $$step failed"; exit 1; }; \
 	done
