@@ -113,3 +113,20 @@ RAMs without fill.
      - 0
      - 0
      - 833,633
+   * - ``eco1``, the first ECO on the 1.0 routed database, in the working tree
+     - ECO stage to GDS, own checks on 1.1, sign-off without the release bars
+     - 0 (worst +0.717)
+     - 0
+     - +0.067
+     - 15 in the incremental route, rerouted before detailed routing
+     - 0
+     - 836,090
+   * - ``release-1.1``, make signoff and the release run for both releases on a clean
+       clone of 559e00f
+     - release, SIGNOFF PASS for both configurations, nothing open
+     - 0 (worst +0.717 in 1.1, +1.305 in 1.0)
+     - 0
+     - +0.067
+     - 0 in 1.0; 15 in the ECO's incremental route, rerouted before detailed routing
+     - 0
+     - 836,090 (1.1), 833,633 (1.0)
