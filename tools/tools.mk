@@ -14,18 +14,19 @@ SYNTH_DIR ?= build/synth
 SYNTH_THREADS ?= 4
 SYNTH_NETLIST := $(SYNTH_DIR)/nembus_aoa.v
 SYNTH_SDC := $(SYNTH_DIR)/nembus_aoa.sdc
+SYNTH_CONSTRAINTS ?= constraints/func.sdc
 
 .PHONY: synth equivalence
 
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/func.sdc $(RTL_FILES)
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_CONSTRAINTS) $(RTL_FILES)
 	@mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(LANES) $(SYNTH_THREADS) constraints/func.sdc $(RTL_FILES) \
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(LANES) $(SYNTH_THREADS) $(SYNTH_CONSTRAINTS) $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
 
-$(SYNTH_SDC): constraints/func.sdc
+$(SYNTH_SDC): $(SYNTH_CONSTRAINTS)
 	@mkdir -p $(SYNTH_DIR)
 	cp $< $@
 
