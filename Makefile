@@ -10,6 +10,9 @@ ECO := build/eco1
 VIEWS ?= build/views
 VIEWS_DB ?= $(PD)
 
+# The constraints that the views and their checks are made with, one SDC a mode
+SDC_DIR ?= constraints
+
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/lef_compare.mk
@@ -62,10 +65,12 @@ $(PD)/4_place.odb: $(PD)/place.inputs
 	$(call run_stage,flow/place.tcl,place)
 
 # Floorplan and scan targets on the placed layout
-check-floorplan: $(PD)/4_place.odb
-	CHECK_DEF=$(PD)/4_place.def GLOBAL_DEF=$(PD)/4_2_scan.def \
-	    $(OPENROAD) scripts/check_floorplan.tcl > $(PD)/check_floorplan.log 2>&1; status=$$?; \
-	    grep -E '^(PASS|FAIL)|failed' $(PD)/check_floorplan.log; exit $$status
+FLOORPLAN_PD ?= $(PD)
+
+check-floorplan: $(FLOORPLAN_PD)/4_place.odb
+	CHECK_DEF=$(FLOORPLAN_PD)/4_place.def GLOBAL_DEF=$(FLOORPLAN_PD)/4_2_scan.def \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(FLOORPLAN_PD)/check_floorplan.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL)|failed' $(FLOORPLAN_PD)/check_floorplan.log; exit $$status
 
 # The check must reject a layout with a stream pin off its partner and a cell
 # in the keep-out.
@@ -213,7 +218,7 @@ $(VIEW_CORNERS:%=$(VIEWS)/nembus_aoa_%.spef): $(VIEWS)/nembus_aoa_%.spef: $(VIEW
 	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
 	grep -q '^\*C_UNIT $(SPEF_SCALE_$*) PF$$' $@
 
-$(VIEW_MODES:%=$(VIEWS)/work/model_%.sdc): $(VIEWS)/work/model_%.sdc: constraints/%.sdc
+$(VIEW_MODES:%=$(VIEWS)/work/model_%.sdc): $(VIEWS)/work/model_%.sdc: $(SDC_DIR)/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -287,24 +292,24 @@ check-views-negative: $(foreach mode,func shift,$(VIEW_CHECKS)/block_$(mode)_slo
 ABUT_SKEW_NS := 0.25
 
 check-abutment: $(VIEW_CORNERS:%=$(VIEWS)/nembus_aoa_func_%.lib) tests/cases/abutted_pair.v \
-    constraints/func.sdc scripts/check_abutment.tcl
+    $(SDC_DIR)/func.sdc scripts/check_abutment.tcl
 	@mkdir -p $(VIEW_CHECKS)
 	@failed=0; for corner in $(VIEW_CORNERS); do \
 	    ABUT_CORNER=$$corner ABUT_MODEL=$(VIEWS)/nembus_aoa_func_$$corner.lib ABUT_NETLIST=tests/cases/abutted_pair.v \
-	        ABUT_SDC=constraints/func.sdc ABUT_SKEW_NS=$(ABUT_SKEW_NS) $(CHECK_STA) scripts/check_abutment.tcl \
+	        ABUT_SDC=$(SDC_DIR)/func.sdc ABUT_SKEW_NS=$(ABUT_SKEW_NS) $(CHECK_STA) scripts/check_abutment.tcl \
 	        > $(VIEW_CHECKS)/abutment_$$corner.log 2>&1; \
 	    $(call check_passed,$(VIEW_CHECKS)/abutment_$$corner.log,PASS abutment) || failed=1; \
 	done; exit $$failed
 
 # A pair whose stream outputs come 6.5 ns late must fail setup.
 check-abutment-negative: $(VIEWS)/nembus_aoa_func_slow.lib tests/cases/abutted_pair.v tests/cases/late_model_arcs.tcl \
-    constraints/func.sdc scripts/check_abutment.tcl
+    $(SDC_DIR)/func.sdc scripts/check_abutment.tcl
 	rm -rf $(VIEW_CHECKS)/late_stream
 	mkdir -p $(VIEW_CHECKS)/late_stream
 	tclsh tests/cases/late_model_arcs.tcl $(VIEWS)/nembus_aoa_func_slow.lib \
 	    $(VIEW_CHECKS)/late_stream/nembus_aoa_func_slow.lib 'sout_*' 6.5
 	ABUT_CORNER=slow ABUT_MODEL=$(VIEW_CHECKS)/late_stream/nembus_aoa_func_slow.lib ABUT_NETLIST=tests/cases/abutted_pair.v \
-	    ABUT_SDC=constraints/func.sdc ABUT_SKEW_NS=$(ABUT_SKEW_NS) $(CHECK_STA) scripts/check_abutment.tcl \
+	    ABUT_SDC=$(SDC_DIR)/func.sdc ABUT_SKEW_NS=$(ABUT_SKEW_NS) $(CHECK_STA) scripts/check_abutment.tcl \
 	    > $(VIEW_CHECKS)/late_stream/abutment.log 2>&1; \
 	    $(call check_failed,$(VIEW_CHECKS)/late_stream/abutment.log,FAIL abutment: setup slack .* at the slow corner)
 
@@ -312,21 +317,21 @@ check-abutment-negative: $(VIEWS)/nembus_aoa_func_slow.lib tests/cases/abutted_p
 # The routed netlists with each corner's SPEF, in one session a corner, read the
 # stream and every path inside the pair.
 check-abutment-flat: $(VIEWS)/nembus_aoa.v $(VIEW_CORNERS:%=$(VIEWS)/nembus_aoa_%.spef) tests/cases/abutted_pair_flat.v \
-    constraints/func.sdc scripts/check_abutment_flat.tcl
+    $(SDC_DIR)/func.sdc scripts/check_abutment_flat.tcl
 	@mkdir -p $(VIEW_CHECKS)
 	@failed=0; for corner in $(VIEW_CORNERS); do \
 	    ABUT_CORNER=$$corner ABUT_NETLIST=$(VIEWS)/nembus_aoa.v ABUT_SPEF=$(VIEWS)/nembus_aoa_$$corner.spef \
-	        ABUT_PAIR=tests/cases/abutted_pair_flat.v ABUT_SDC=constraints/func.sdc ABUT_SKEW_NS=$(ABUT_SKEW_NS) \
+	        ABUT_PAIR=tests/cases/abutted_pair_flat.v ABUT_SDC=$(SDC_DIR)/func.sdc ABUT_SKEW_NS=$(ABUT_SKEW_NS) \
 	        $(CHECK_STA) scripts/check_abutment_flat.tcl > $(VIEW_CHECKS)/abutment_flat_$$corner.log 2>&1; \
 	    $(call check_passed,$(VIEW_CHECKS)/abutment_flat_$$corner.log,PASS abutment_flat) || failed=1; \
 	done; exit $$failed
 
 # The east instance's clock four delay cells late must fail hold at the fast corner.
 check-abutment-flat-negative: $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_fast.spef tests/cases/abutted_pair_late_clock.v \
-    constraints/func.sdc scripts/check_abutment_flat.tcl
+    $(SDC_DIR)/func.sdc scripts/check_abutment_flat.tcl
 	@mkdir -p $(VIEW_CHECKS)
 	ABUT_CORNER=fast ABUT_NETLIST=$(VIEWS)/nembus_aoa.v ABUT_SPEF=$(VIEWS)/nembus_aoa_fast.spef \
-	    ABUT_PAIR=tests/cases/abutted_pair_late_clock.v ABUT_SDC=constraints/func.sdc ABUT_SKEW_NS=$(ABUT_SKEW_NS) \
+	    ABUT_PAIR=tests/cases/abutted_pair_late_clock.v ABUT_SDC=$(SDC_DIR)/func.sdc ABUT_SKEW_NS=$(ABUT_SKEW_NS) \
 	    $(CHECK_STA) scripts/check_abutment_flat.tcl > $(VIEW_CHECKS)/abutment_late_clock.log 2>&1; \
 	    $(call check_failed,$(VIEW_CHECKS)/abutment_late_clock.log,FAIL abutment_flat: hold slack .* at the fast corner)
 

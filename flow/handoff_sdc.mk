@@ -14,7 +14,7 @@ port_slacks = SLACK_CORNER=$(1) SLACK_SDC=$(2) SLACK_NETLIST=$(VIEWS)/nembus_aoa
     $(CHECK_STA) scripts/port_slacks.tcl > $(3:.txt=.log) 2>&1 || { tail -n 5 $(3:.txt=.log); exit 1; }
 
 define handoff_corner
-$(VIEW_MODES:%=$(VIEWS)/nembus_aoa_%_$(1).sdc): $(VIEWS)/nembus_aoa_%_$(1).sdc: constraints/%.sdc \
+$(VIEW_MODES:%=$(VIEWS)/nembus_aoa_%_$(1).sdc): $(VIEWS)/nembus_aoa_%_$(1).sdc: $(SDC_DIR)/%.sdc \
     $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_$(1).spef flow/settings.tcl flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	HANDOFF_CORNER=$(1) HANDOFF_SDC=$$< HANDOFF_NETLIST=$(VIEWS)/nembus_aoa.v \
@@ -23,7 +23,7 @@ $(VIEW_MODES:%=$(VIEWS)/nembus_aoa_%_$(1).sdc): $(VIEWS)/nembus_aoa_%_$(1).sdc: 
 	    || { tail -n 5 $(HANDOFF_WORK)/$$*_$(1).log; exit 1; }
 	@grep '^handoff_sdc:' $(HANDOFF_WORK)/$$*_$(1).log
 
-$(VIEW_MODES:%=$(HANDOFF_CHECKS)/%_$(1)_project.txt): $(HANDOFF_CHECKS)/%_$(1)_project.txt: constraints/%.sdc \
+$(VIEW_MODES:%=$(HANDOFF_CHECKS)/%_$(1)_project.txt): $(HANDOFF_CHECKS)/%_$(1)_project.txt: $(SDC_DIR)/%.sdc \
     $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_$(1).spef flow/settings.tcl scripts/port_slacks.tcl
 	@mkdir -p $$(@D)
 	$$(call port_slacks,$(1),$$<,$$@)

@@ -93,12 +93,12 @@ check-scan-negative: scripts/scan_chains.py tests/scan_shift_tb.sv tests/cases/s
 	    $(call check_failed,$(CHECKS)/scan_stopped.log,FAIL scan_shift: chain 2 bit)
 
 # Clock insertion delay and skew
-check-clock-tree: $(CLOCK_DEF) scripts/check_clock_tree.tcl constraints/func.sdc
+check-clock-tree: $(CLOCK_DEF) scripts/check_clock_tree.tcl $(SDC_DIR)/func.sdc
 	@mkdir -p $(CHECKS)
-	CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF_SLOW) CLOCK_CORNER=slow \
+	CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF_SLOW) CHECK_SDC=$(SDC_DIR)/func.sdc CLOCK_CORNER=slow \
 	    $(CHECK_LAYOUT) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_slow.log 2>&1; \
 	    $(call check_passed,$(CHECKS)/clock_tree_slow.log,PASS clock_tree); slow=$$?; \
-	CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF_FAST) CLOCK_CORNER=fast \
+	CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF_FAST) CHECK_SDC=$(SDC_DIR)/func.sdc CLOCK_CORNER=fast \
 	    $(CHECK_LAYOUT) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree_fast.log 2>&1; \
 	    $(call check_passed,$(CHECKS)/clock_tree_fast.log,PASS clock_tree) && test $$slow -eq 0
 
@@ -203,12 +203,12 @@ bench-lanes4: $(CHECK_RTL) $(BENCH_FILES)
 # at both corners.
 SCAN_EN_INPUTS := $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_slow.spef $(VIEWS)/nembus_aoa_fast.spef
 SCAN_EN_CHECK = SCAN_EN_NETLIST=$(VIEWS)/nembus_aoa.v SCAN_EN_SPEF=$(VIEWS)/nembus_aoa_$(1).spef \
-    SCAN_EN_SDC=constraints/shift.sdc SCAN_EN_CORNER=$(1) SCAN_EN_SWITCH_NS=$(2) SCAN_EN_WORK=$(CHECKS)/scan_enable \
+    SCAN_EN_SDC=$(SDC_DIR)/shift.sdc SCAN_EN_CORNER=$(1) SCAN_EN_SWITCH_NS=$(2) SCAN_EN_WORK=$(CHECKS)/scan_enable \
     timeout $(CHECK_TIMEOUT) sta -no_splash -threads 2 -exit scripts/check_scan_enable.tcl
 
 .PHONY: check-scan-enable check-scan-enable-negative
 
-check-scan-enable: $(SCAN_EN_INPUTS) constraints/shift.sdc scripts/check_scan_enable.tcl
+check-scan-enable: $(SCAN_EN_INPUTS) $(SDC_DIR)/shift.sdc scripts/check_scan_enable.tcl
 	@mkdir -p $(CHECKS)/scan_enable
 	@failed=0; for corner in slow fast; do \
 	    $(call SCAN_EN_CHECK,$$corner,20.0) > $(CHECKS)/scan_enable/$$corner.log 2>&1; \
@@ -216,7 +216,7 @@ check-scan-enable: $(SCAN_EN_INPUTS) constraints/shift.sdc scripts/check_scan_en
 	done; exit $$failed
 
 # Switching at the rising edge itself must fail hold.
-check-scan-enable-negative: $(SCAN_EN_INPUTS) constraints/shift.sdc scripts/check_scan_enable.tcl
+check-scan-enable-negative: $(SCAN_EN_INPUTS) $(SDC_DIR)/shift.sdc scripts/check_scan_enable.tcl
 	@mkdir -p $(CHECKS)/scan_enable
 	$(call SCAN_EN_CHECK,slow,0.0) > $(CHECKS)/scan_enable/at_edge.log 2>&1; \
 	    $(call check_failed,$(CHECKS)/scan_enable/at_edge.log,FAIL scan_enable: scan_en switching 0.000 ns after a clk edge is outside)
