@@ -7,6 +7,7 @@
 # can point at another release's database.
 PD := build/pd
 ECO := build/eco1
+G160 := build/g160
 VIEWS ?= build/views
 VIEWS_DB ?= $(PD)
 
@@ -336,10 +337,12 @@ check-abutment-flat-negative: $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_fast.spe
 	    $(call check_failed,$(VIEW_CHECKS)/abutment_late_clock.log,FAIL abutment_flat: hold slack .* at the fast corner)
 
 # Every result and the whole sign-off
-# Release 1.0 alone, then the first ECO on its database
-.PHONY: all build-1.0 signoff signoff-checks
+# Release 1.0 alone, the first ECO on its database, and the 160 MHz grade
+.PHONY: all build-1.0 build-1.1 build-2.0 signoff signoff-checks
 build-1.0: synth gds views picture picture-routed
-all: build-1.0 views-eco1 picture-eco1
+build-1.1: views-eco1 picture-eco1
+build-2.0: views-g160 picture-g160
+all: build-1.0 build-1.1 build-2.0
 
 SIGNOFF_CHECKS := check-floorplan check-xcheck check-xcheck-netlist check-scan check-clock-tree \
     check-utilisation check-stream-pins check-views check-abutment check-abutment-flat check-lef-antenna \
@@ -360,25 +363,34 @@ signoff-checks: build-1.0
 	done
 
 # SIGNOFF_FLAGS="-j 8 --record" renews runs/signoff.csv with the run's figures.
-# Both releases are judged, each by its own configuration, and the target
-# fails if either does.
+# Every release is judged by its own configuration, and the target fails if
+# any one does.
 SIGNOFF_FLAGS ?= -j 8
 
-signoff: signoff-checks checks-eco1 equivalence-eco1
+signoff: signoff-checks checks-eco1 equivalence-eco1 signoff-checks-g160
 	signoff run signoff/nembus_aoa.toml $(SIGNOFF_FLAGS); first=$$?; \
 	    signoff run signoff/nembus_aoa_eco1.toml $(SIGNOFF_FLAGS); second=$$?; \
-	    test $$first -eq 0 && test $$second -eq 0
+	    signoff run signoff/nembus_aoa_g160.toml $(SIGNOFF_FLAGS); third=$$?; \
+	    test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0
 
-# Release 1.0 alone
-.PHONY: signoff-1.0
+# Each release alone
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0
 signoff-1.0: signoff-checks
 	signoff run signoff/nembus_aoa.toml $(SIGNOFF_FLAGS)
+
+signoff-1.1: checks-eco1 equivalence-eco1
+	signoff run signoff/nembus_aoa_eco1.toml $(SIGNOFF_FLAGS)
+
+signoff-2.0: signoff-checks-g160
+	signoff run signoff/nembus_aoa_g160.toml $(SIGNOFF_FLAGS)
 
 # The release bars, on what make signoff built
 .PHONY: release
 release:
 	signoff run signoff/nembus_aoa.toml --release --out build/signoff/release -j 8; first=$$?; \
 	    signoff run signoff/nembus_aoa_eco1.toml --release --out build/signoff/release_eco1 -j 8; second=$$?; \
-	    test $$first -eq 0 && test $$second -eq 0
+	    signoff run signoff/nembus_aoa_g160.toml --release --out build/signoff/release_g160 -j 8; third=$$?; \
+	    test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0
 
 include flow/eco1.mk
+include flow/g160.mk
