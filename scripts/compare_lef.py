@@ -211,6 +211,33 @@ def keepout_shapes(macro, path, size, layers):
     return box, found
 
 
+def edge_order(macro, path):
+    """Signal pins by the outline edge that they touch, in order along it:
+    south to north on the west and east edges, west to east on the others."""
+    left, bottom, right, top = outline_box(macro, path)
+    edges = defaultdict(list)
+    for name, pin in macro["pins"].items():
+        if pin["statements"].get("USE", ("SIGNAL",))[0] in ("POWER", "GROUND"):
+            continue
+        points = [figure[3] for figure in pin["shapes"]]
+        if not points:
+            raise Failure(f"{path}: pin {name} has no shape")
+        xs = [value for values in points for value in values[0::2]]
+        ys = [value for values in points for value in values[1::2]]
+        centre = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+        if min(xs) <= left:
+            edges["west"].append((centre[1], name))
+        elif max(xs) >= right:
+            edges["east"].append((centre[1], name))
+        elif min(ys) <= bottom:
+            edges["south"].append((centre[0], name))
+        elif max(ys) >= top:
+            edges["north"].append((centre[0], name))
+        else:
+            edges["inside"].append((centre, name))
+    return {edge: [name for _, name in sorted(pins)] for edge, pins in edges.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("before")
@@ -219,6 +246,9 @@ def main():
     parser.add_argument("--keepout-um", type=Decimal, required=True,
                         help="side of the square keep-out at the north-east corner")
     parser.add_argument("--keepout-layers", default="Metal1,Metal2,Metal3,Metal4")
+    parser.add_argument("--new-layout", action="store_true",
+                        help="after is a new layout of the same block: compare the pins' order along each edge "
+                             "and leave the antenna figures, which follow its own cells and wires")
     arguments = parser.parse_args()
 
     differences = []
@@ -235,6 +265,12 @@ def main():
                 raise Failure(f"{path} has no pins in MACRO {arguments.macro}")
         if before["dbu"] != after["dbu"]:
             raise Failure(f"DATABASE MICRONS is {before['dbu']} before and {after['dbu']} after")
+        if arguments.new_layout:
+            for path, macro in ((arguments.before, before), (arguments.after, after)):
+                uses = {pin["statements"].get("USE", ("SIGNAL",))[0] for pin in macro["pins"].values()}
+                for use in ("POWER", "GROUND"):
+                    if use not in uses:
+                        raise Failure(f"{path} has no {use} pin in MACRO {arguments.macro}")
 
         # Outline
         for keyword in OUTLINE:
@@ -265,6 +301,8 @@ def main():
                 differ(f"shapes of {name}", f"pin {name}: {show(figure)} only in after")
             shapes += sum(old["shapes"].values())
 
+            if arguments.new_layout:
+                continue
             for figure in sorted(old["antenna"].keys() | new["antenna"].keys(), key=str):
                 keyword, model, layer = figure
                 label = " ".join(word for word in (keyword, model, layer and f"LAYER {layer}") if word)
@@ -281,6 +319,24 @@ def main():
             print(f"INFO pin {name} is pin {position + 1} of the common pins before and {new_position + 1} after")
         if len(moved) > SHOWN:
             print(f"INFO {len(moved) - SHOWN} more pins changed their order")
+
+        # Pin order along each edge
+        if arguments.new_layout:
+            old_edges = edge_order(before, arguments.before)
+            new_edges = edge_order(after, arguments.after)
+            for edge in ("west", "east", "south", "north", "inside"):
+                old_order = old_edges.get(edge, [])
+                new_order = new_edges.get(edge, [])
+                if old_order == new_order:
+                    if old_order:
+                        print(f"INFO {edge} edge: {len(old_order)} pins in the same order")
+                    continue
+                position = next((index for index, pair in enumerate(zip(old_order, new_order))
+                                 if pair[0] != pair[1]), min(len(old_order), len(new_order)))
+                names = [order[position] if position < len(order) else "none" for order in (old_order, new_order)]
+                differ(f"pin order on the {edge} edge",
+                       f"pin order on the {edge} edge: {len(old_order)} pins before, {len(new_order)} after, "
+                       f"pin {position + 1} is {names[0]} before and {names[1]} after")
 
         # Keep-out, in both abstracts
         layers = arguments.keepout_layers.split(",")
@@ -306,8 +362,9 @@ def main():
         print(f"FAIL lef_compare: {failure}")
         return 1
 
+    antenna_text = "not compared" if arguments.new_layout else f"{antenna} compared"
     print(f"lef_compare: pins {len(before['pins'])} before {len(after['pins'])} after, {len(common)} compared, "
-          f"pin shapes {shapes} compared, antenna figures {antenna} compared, "
+          f"pin shapes {shapes} compared, antenna figures {antenna_text}, "
           f"OBS shapes {sum(before['obs'].values())} before {sum(after['obs'].values())} after "
           f"{sum(removed.values()) + sum(added.values())} differing")
     if differences:
@@ -316,6 +373,10 @@ def main():
         count = f"{len(differences)} difference" + ("s" if len(differences) > 1 else "")
         print(f"FAIL lef_compare: {count} in {', '.join(topics[:5])}{more}")
         return 1
+    if arguments.new_layout:
+        print(f"PASS lef_compare: {arguments.macro} outline, {len(common)} pins and their order along each edge "
+              f"match, antenna figures not compared, keep-out clear on {', '.join(layers)}")
+        return 0
     print(f"PASS lef_compare: {arguments.macro} outline, {len(common)} pins and their antenna figures match, "
           f"keep-out clear on {', '.join(layers)}")
     return 0
