@@ -98,10 +98,12 @@ early: $(PD)/4_place.odb
 	signoff run signoff/nembus_aoa.toml --early $(PD)/4_place.def
 
 # Continuous integration
-# The function checks, the flow through placement, equivalence of the placed
-# netlist, the early constraint check, and the floorplan and own checks with
-# their bad inputs. Each step stops the run when it fails.
-CI_STEPS := ci-function ci-eco1 place ci-equivalence early check-floorplan check-floorplan-fails \
+# The function checks of every release, the lockstep check of the grade's RTL,
+# and for release 1.0 and the grade the flow through placement, equivalence of
+# the placed netlist, the early constraint check and the floorplan check, then
+# the own checks with their bad inputs. Each step stops the run when it fails.
+CI_STEPS := ci-function ci-eco1 ci-g160 check-lockstep-rtl check-lockstep-negative place ci-equivalence early \
+    check-floorplan check-floorplan-fails g160-place ci-equivalence-g160 early-g160 check-floorplan-g160 \
     check-xcheck check-xcheck-negative check-lanes check-lanes-negative check-scan check-scan-negative \
     check-utilisation check-utilisation-negative check-stream-pins check-stream-pins-negative
 
@@ -394,3 +396,5 @@ release:
 
 include flow/eco1.mk
 include flow/g160.mk
+include scripts/lockstep.mk
+include scripts/g160_checks.mk

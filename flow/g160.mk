@@ -35,9 +35,12 @@ $(G160)/synth.inputs: $(G160)/design.json tools/synth.tcl constraints/g160/func.
 	@sha256sum $(G160_RTL) tools/synth.tcl constraints/g160/func.sdc > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(G160)/synth/nembus_aoa.v: $(G160)/synth.inputs
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(G160)/synth RTL_FILES="$(G160_RTL)" \
-	    SYNTH_CONSTRAINTS=constraints/g160/func.sdc
+	$(MAKE) --no-print-directory synth $(G160_SYNTH_VARS)
 endif
+
+# The synthesis recipe's own variables for the grade, for the calls that
+# reuse its netlist
+G160_SYNTH_VARS = SYNTH_DIR=$(G160)/synth RTL_FILES="$(G160_RTL)" SYNTH_CONSTRAINTS=constraints/g160/func.sdc
 
 # $(call g160_stage,SCRIPT,LOG)
 define g160_stage
@@ -135,7 +138,7 @@ views-g160: $(G160_PD)/final.gds
 # The 2.0 hand-off netlist against the grade's RTL
 equivalence-g160: views-g160
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(G160_VIEWS)/nembus_aoa.v EQ_DIR=$(G160)/equivalence \
-	    SYNTH_DIR=$(G160)/synth RTL_FILES="$(G160_RTL)"
+	    $(G160_SYNTH_VARS)
 
 checks-g160: views-g160
 	@for step in $(G160_CHECKS); do \
@@ -154,5 +157,35 @@ doc/layout_g160.png: $(G160_PD)/picture_routed.inputs
 	    || { tail -n 20 $(G160_PD)/picture_routed.log; exit 1; }
 
 # Every own check of release 2.0, before its sign-off
+# Besides the checks of the earlier releases, the grade's LEF is compared with
+# 1.1's, its hand-off netlist with the routed database's, its views are timed
+# over every path at 6.25 ns, and its RTL and hand-off netlist run in lockstep
+# with release 1.1's RTL. Each of these also runs on its bad inputs.
+G160_OWN_CHECKS := check-lef-compare-g160 check-lef-compare-g160-negative check-netlist-match \
+    check-netlist-match-negative check-view-setup check-view-setup-negative check-lockstep-rtl \
+    check-lockstep-netlist check-lockstep-negative
+
 .PHONY: signoff-checks-g160
 signoff-checks-g160: checks-g160 equivalence-g160
+	@for step in $(G160_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || { echo "signoff: own check $$step on 2.0 failed"; exit 1; }; \
+	done
+
+# Continuous integration of the grade
+# Its lock, design and bench checks on the grade's copy, its flow through
+# placement with the floorplan check and the early constraint check, and the
+# placed netlist proved equal to the grade's RTL.
+.PHONY: ci-g160 early-g160 check-floorplan-g160 ci-equivalence-g160
+
+ci-g160: $(G160)/design.json
+	signoff run signoff/nembus_aoa_g160.toml --only lock,design,bench --out build/signoff/ci_g160 -j 4
+
+early-g160: $(G160_PD)/4_place.odb
+	signoff run signoff/nembus_aoa_g160.toml --early $(G160_PD)/4_place.def
+
+check-floorplan-g160: $(G160_PD)/4_place.odb
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_PD=$(G160_PD)
+
+ci-equivalence-g160: $(G160_PD)/4_place.odb
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(G160_PD)/4_place.v EQ_DIR=$(G160)/equivalence_place \
+	    $(G160_SYNTH_VARS)

@@ -106,6 +106,47 @@ foreach entry $order {
     lassign [dict get $classes $class] count worst worst_names
     puts $channel [format "%-28s %6d %9.3f  %s -> %s" $class $count $worst {*}$worst_names]
 }
+
+# Worst slack of every named class, failing or not
+puts $channel ""
+puts $channel [format "%-28s %9s  %s" class worst "worst path"]
+proc worst_of {args} {
+    set path_ends [find_timing_paths -path_delay max -group_path_count 1 {*}$args]
+    if {![llength $path_ends]} {
+        return [list "" "no path" ""]
+    }
+    set path_end [lindex $path_ends 0]
+    list [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] \
+        [get_full_name [get_property $path_end endpoint]]
+}
+set named {}
+foreach ram [get_cells -filter "is_memory"] {
+    lappend named "ram_read [unit_of [get_full_name $ram]]" [list -from $ram]
+}
+foreach {group patterns} $port_groups {
+    set ports [get_ports -quiet $patterns]
+    set inputs [lmap port $ports { if {[get_property $port direction] ne "input"} continue; set port }]
+    set outputs [lmap port $ports { if {[get_property $port direction] ne "output"} continue; set port }]
+    if {[llength $inputs]} {
+        lappend named "port $group" [list -from $inputs]
+    }
+    if {[llength $outputs]} {
+        lappend named "port $group" [list -to $outputs]
+    }
+}
+set header_bits {}
+foreach bit {16 17 18 19 20 21} {
+    lappend header_bits {*}[get_pins -quiet "u_fit_engine.res_data\[$bit\]*/D"]
+}
+lappend named "count G" [list -from [get_pins -quiet u_dwell_sums.fit_written*/Q] -to $header_bits]
+foreach {class options} $named {
+    lassign [worst_of {*}$options] slack start end
+    if {$slack eq ""} {
+        puts $channel [format "%-28s %9s" $class "no path"]
+    } else {
+        puts $channel [format "%-28s %9.3f  %s -> %s" $class $slack $start $end]
+    }
+}
 close $channel
 
 # worst path of each class in full
