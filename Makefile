@@ -343,7 +343,7 @@ check-abutment-flat-negative: $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_fast.spe
 .PHONY: all build-1.0 build-1.1 build-2.0 signoff signoff-checks
 build-1.0: synth gds views picture picture-routed
 build-1.1: views-eco1 picture-eco1
-build-2.0: views-g160 picture-g160
+build-2.0: views-g160 picture-g160 g160-ram-clock
 all: build-1.0 build-1.1 build-2.0
 
 SIGNOFF_CHECKS := check-floorplan check-xcheck check-xcheck-netlist check-scan check-clock-tree \

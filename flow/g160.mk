@@ -114,6 +114,16 @@ $(G160)/baseline/classes.rpt: views-eco1 flow/g160/classes.tcl constraints/g160/
 	    || { tail -n 20 $(G160)/baseline/classes.log; exit 1; }
 	@cat $@
 
+# The same classes on the grade's own views
+.PHONY: g160-classes
+g160-classes: views-g160 flow/g160/classes.tcl constraints/g160/func.sdc
+	@mkdir -p $(G160)/classes
+	CLASS_NETLIST=$(G160_VIEWS)/nembus_aoa.v CLASS_SPEF=$(G160_VIEWS)/nembus_aoa_slow.spef \
+	    CLASS_SDC=constraints/g160/func.sdc CLASS_REPORT=$(G160)/classes/classes.rpt \
+	    timeout 900 sta -no_splash -threads 4 -exit flow/g160/classes.tcl > $(G160)/classes/classes.log 2>&1 \
+	    || { tail -n 20 $(G160)/classes/classes.log; exit 1; }
+	@cat $(G160)/classes/classes.rpt
+
 # Views and own checks of release 2.0
 # The rules of release 1.0, pointed at the grade's database and constraints,
 # with their own output folders.
@@ -189,3 +199,13 @@ check-floorplan-g160: $(G160_PD)/4_place.odb
 ci-equivalence-g160: $(G160_PD)/4_place.odb
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(G160_PD)/4_place.v EQ_DIR=$(G160)/equivalence_place \
 	    $(G160_SYNTH_VARS)
+
+# Arrival at every RAM clock pin against its read registers, routed
+.PHONY: g160-ram-clock
+g160-ram-clock: $(G160_PD)/reports/route_ram_clock.rpt
+
+$(G160_PD)/reports/route_ram_clock.rpt: $(G160_PD)/final.odb $(G160_VIEWS)/nembus_aoa_slow.spef $(G160_SETTINGS) \
+    flow/g160/ram_clock.tcl flow/g160/ram_clock_report.tcl
+	G160_DIR=$(G160) RAM_CLOCK_SPEF=$(G160_VIEWS)/nembus_aoa_slow.spef \
+	    $(PNR) flow/g160/ram_clock_report.tcl > $(G160_PD)/ram_clock_report.log 2>&1 \
+	    || { tail -n 20 $(G160_PD)/ram_clock_report.log; exit 1; }

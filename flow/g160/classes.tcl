@@ -115,9 +115,16 @@ proc worst_of {args} {
     if {![llength $path_ends]} {
         return [list "" "no path" ""]
     }
-    set path_end [lindex $path_ends 0]
-    list [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] \
-        [get_full_name [get_property $path_end endpoint]]
+    # One path comes back for each path group, the data paths and the reset
+    # release, and the worse of them stands for the class.
+    set worst [lindex $path_ends 0]
+    foreach path_end $path_ends {
+        if {[get_property $path_end slack] < [get_property $worst slack]} {
+            set worst $path_end
+        }
+    }
+    list [get_property $worst slack] [get_full_name [get_property $worst startpoint]] \
+        [get_full_name [get_property $worst endpoint]]
 }
 set named {}
 foreach ram [get_cells -filter "is_memory"] {
@@ -139,6 +146,17 @@ foreach bit {16 17 18 19 20 21} {
     lappend header_bits {*}[get_pins -quiet "u_fit_engine.res_data\[$bit\]*/D"]
 }
 lappend named "count G" [list -from [get_pins -quiet u_dwell_sums.fit_written*/Q] -to $header_bits]
+set launch [lmap cell [all_registers -cells] {
+    if {[get_property [get_lib_cells -of_objects $cell] is_memory]} continue
+    set cell
+}]
+set units {}
+foreach register $launch {
+    dict lappend units [unit_of [get_full_name $register]] $register
+}
+foreach unit [lsort -dictionary [dict keys $units]] {
+    lappend named "register $unit" [list -from $launch -to [dict get $units $unit]]
+}
 foreach {class options} $named {
     lassign [worst_of {*}$options] slack start end
     if {$slack eq ""} {
