@@ -205,3 +205,87 @@ ECO plan was reviewed in the same way before it was carried out.
      - Six cones are rewired, and bit 22 keeps its 1.0 cone.
      - the cell lists of run eco1, and the frozen check's figures against the
        configuration's bounds
+
+Release 2.0
+-----------
+
+Release 2.0 is the 160 MHz grade, a new layout of release 1.1's function in release
+1.0's outline (nembus-aoa specification, section Release 2.0). Its plan was reviewed
+against the block as released in 1.1 and the kit's RAM and cell Liberty files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 32 25
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - Flow scripts shared by every release, with the period and sources from make,
+       would reopen the released design: 1.0's functional constraints carry
+       7.518 ns, the early RAM clock needs a stage change that 1.0 lacks, and make
+       lists those files as inputs of every 1.0 stage and of the 1.1 resynthesis, so
+       any edit rebuilds 1.0 and reruns the ECO on a new database.
+     - serious
+     - 1.0's scripts, constraints and configuration stay as they are. The grade has
+       its own 6.25 ns constraints, settings and stage scripts in ``flow/g160/``,
+       which run 1.0's stage scripts with the grade's settings, and its own
+       clock-tree step.
+     - run release-2.0: the rebuilt 1.0 and 1.1 routed DEFs, netlists, GDS and
+       views are byte-identical to release 1.1's
+   * - S2
+     - The LEF comparison of 1.1 holds every pin's antenna figures equal. In a new
+       layout the ``clk`` pin's gate area follows the tree's first cells and the
+       other figures follow the rerouted port nets, so a correct 2.0 LEF fails it.
+     - moderate
+     - Against 1.1 the grade's LEF is compared in outline, pin names, pin order
+       along each edge, shapes and layers, supply pins and the open keep-out. Its
+       antenna figures are held by the LEF antenna check against its own cells.
+     - ``make check-lef-compare-g160`` and its negative (a moved pin, two pins
+       swapped, a missing supply pin); ``check-lef-antenna`` on the 2.0 views
+   * - S3
+     - The count G does not fit 6.25 ns as laid out in 1.1 (+0.79 ns on global
+       routes and +1.08 ns routed at 7.518 ns, so -0.48 to -0.19 ns), and its budget
+       falls from about 6.0 to about 4.7 ns.
+     - moderate
+     - A class of its own in the timing records. A register on G was built and
+       tried, but the grade's own placement puts the flags near the result word and
+       the count meets 6.25 ns without it (+1.28 ns routed), so no RTL patch was
+       applied.
+     - the count class in runs g160-start (-0.52 ns on 1.1's layout) and g160-first;
+       sign-off's timing of the grade; the lockstep check
+   * - S4
+     - The locked bench compares result words in order, not by cycle, and its model
+       cannot follow an integration shorter than a fit. A change that makes each fit
+       a few cycles longer still passes it, and at ``SCANS`` = 1 with a 33-sample
+       dwell it would drop every second integration.
+     - moderate
+     - An own lockstep check records every port of release 1.1's RTL in every
+       cycle of each bench run at its seed and replays the stimulus on release 2.0's
+       RTL and hand-off netlist, which must match four-state exact.
+     - ``make check-lockstep-rtl`` (CI), ``check-lockstep-netlist`` (make signoff),
+       ``check-lockstep-negative`` with the result words one cycle late
+   * - S5
+     - 2.0 has 1.1's function, so the 1.1 netlist proves equal to the 2.0 RTL, and
+       views built from the 1.1 database would pass every listed check.
+     - moderate
+     - The hand-off netlist must equal the netlist written from the 2.0 routed
+       database cell for cell and net for net, and the hand-off netlist with its
+       slow SPEF must meet setup over every path at 6.25 ns.
+     - ``make check-netlist-match`` and ``check-view-setup``, each with its
+       negative (release 1.1's views fail both)
+   * - S6
+     - ``res_ready`` drives 37 registers (32 data bits, ``res_valid``, ``res_first``
+       and three bits of the word counter), not 33.
+     - minor
+     - Count corrected in the specification.
+     - the ``res_ready`` port class in runs g160-start and g160-first
+   * - S7
+     - The grade's list of own checks left out the scan-enable check, whose window
+       moves with a new clock tree.
+     - minor
+     - The scan-enable check runs on the 2.0 views, and the integration notes give
+       the new window.
+     - ``check-scan-enable`` in ``make checks-g160``

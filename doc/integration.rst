@@ -434,3 +434,70 @@ corners (``check-handoff-sdc``).
 
 The chip can time the block from the Liberty models, or flat from the netlist and
 SPEF with the hand-off SDCs.
+
+Release 2.0, the 160 MHz grade
+------------------------------
+
+Release 2.0 runs ``clk`` at 160 MHz (6.25 ns) with release 1.1's function, cycle for
+cycle at every port, and keeps release 1.0's outline, ports, pins, pin order and
+keep-out, so the chip's floorplan and pin plan stand as they are for either grade.
+``make views-g160`` builds its views from the grade's own database into
+``build/g160/views``, with the same file names as the other releases. Its LEF equals
+1.1's in outline, pins, pin order, supply pins and keep-out, and differs in its
+obstructions and in the pins' antenna figures, which follow the grade's own cells and
+wires. The chip must take the grade's LEF for its antenna checks.
+
+The grade has its own clock tree, whose RAM clock pins lead their read registers by
+0.33 to 0.36 ns. From the ``clk`` pin it reaches every flop and memory clock pin in
+these delays, in run g160-first (own clock-tree check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest sink
+     - latest sink
+     - skew
+   * - slow
+     - 0.775 ns
+     - 1.218 ns
+     - 0.443 ns
+   * - fast
+     - 0.321 ns
+     - 0.518 ns
+     - 0.197 ns
+
+The earliest sinks are the RAM clock pins. The hand-off SDCs take the mean arrival
+as 1.17 ns at the slow corner and 0.49 ns at the fast one.
+
+Two abutted 2.0 instances at 160 MHz, timed flat from the routed netlist and on the
+models, give these worst stream slacks (run g160-first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, flat
+     - hold, flat
+     - setup, models
+     - hold, models
+   * - slow
+     - 4.221 ns
+     - 0.980 ns
+     - 4.210 ns
+     - 0.989 ns
+   * - fast
+     - 5.310 ns
+     - 0.363 ns
+     - 5.307 ns
+     - 0.365 ns
+
+The fast corner's hold slack of 0.363 ns binds again. With the same 60 ps kept for the
+chip's extraction and clock slew, two 2.0 neighbours tolerate up to 0.30 ns of skew
+between their ``clk`` pins in either direction, and the grade's abutment checks fail
+below 0.30 ns. A chip that may take either grade keeps to the 0.25 ns of release 1.x.
+
+At the grade's ``scan_en`` pin the switch must come at least 0.485 ns (slow corner)
+and at most 34.359 ns after a rising ``clk`` edge, and at the fast corner between
+0.256 and 37.684 ns (``check-scan-enable`` on the 2.0 views). A switch at the falling
+edge, 20 ns in, meets both, as in 1.x.

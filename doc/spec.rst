@@ -424,7 +424,8 @@ it, so the port paths are short and the Liberty models stay simple. The test bus
 data registers are the farthest, up to about 200 um from their pins. They are placed
 along the coefficient memory's pin edge to keep its west corner free for routing, and
 their 4.1 ns budget leaves ample slack. The one exception is ``res_ready``, which
-reaches the load enable of the 34 result registers. That path has
+reaches the load enables of 37 registers at the north pins (the 32 data bits,
+``res_valid``, ``res_first`` and the three bits of the word counter). That path has
 7.518 - 3.4 - 0.23 = 3.89 ns, less setup, for the pin, its buffer tree and the
 multiplexers.
 
@@ -777,3 +778,128 @@ with ports, pins, pin order, outline and clock tree held, and bounds the cells
 added, removed, moved and resized. Ports, pins and outline are unchanged, so the 1.1
 abstract must equal the 1.0 abstract in size, every pin and the open keep-out, while
 its obstructions may differ with the rerouted wires. The chip takes the 1.1 abstract.
+
+Release 2.0
+-----------
+
+Release 2.0 is a faster grade of the block for receivers that sample at 160 MHz. It
+has the function of release 1.1, cycle for cycle at every port, and is closed at
+6.25 ns in the outline of release 1.0 with the same ports, pins, pin order and
+keep-out, so that a chip can place either grade in the same floorplan. It is a new
+layout from synthesis to GDS, not an ECO. Releases 1.0 and 1.1 keep their scripts,
+constraints and databases.
+
+What holds and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+   * - function
+     - release 1.1's: the RTL with the patches of ``eco/eco1/``; the grade adds no RTL
+       patch (see The count G)
+   * - testbench and model
+     - release 1.1's; they compare result words in order, so a lockstep check holds
+       the cycles against 1.1
+   * - ``func``
+     - ``clk`` at 6.25 ns, with the uncertainty, derates and port budgets in ns of
+       release 1.0
+   * - ``shift``, ``capture``
+     - 40 ns, as before
+   * - clock tree
+     - insertion at most 2.7 ns and skew at most 0.6 ns at every flop and RAM clock pin,
+       with the RAM clock pins early (see Clock tree of the grade)
+   * - outline, pins, keep-out
+     - release 1.0's, with utilisation 53% within the one-point tolerance of Outline
+   * - pilot loop, stream, scan time
+     - five and seven cycles, two cycles, 16,384 cycles (102.4 us at 160 MHz)
+
+Budgets at 6.25 ns
+~~~~~~~~~~~~~~~~~~
+
+The period is 1.268 ns shorter, and the port budgets stay in ns, so every port path
+has 1.268 ns less inside the block. After the 0.23 ns of setup uncertainty the inside
+of the block has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - inside the block
+   * - stream in or out
+     - 6.25 - 3.0 - 0.23 = 3.02 ns
+   * - sum beam
+     - 6.25 - 3.8 - 0.23 = 2.22 ns
+   * - results out, and ``res_ready`` to the 37 load enables
+     - 6.25 - 3.4 - 0.23 = 2.62 ns
+   * - test bus, in and out
+     - 6.25 - 4.1 - 0.23 = 1.92 ns
+
+Two abutted instances at their full stream budgets would need 6.04 ns against the
+6.02 ns that the pair has, so the budgets alone do not close the stream between
+neighbours. Each side's register sits at its pin and takes far less than its budget,
+so the pair is decided by the two-instance check on the routed blocks.
+
+Memory read paths of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros' clock-to-output with the late derate is 5.59 ns at the slow corner, so
+
+  6.25 - 0.23 - 5.59 = 0.43 ns
+
+remain for the wire to the read register and that scan flop's setup of 0.3 to 0.5 ns.
+That is nothing, or a little less, before any clock skew, and it is the kit's macros
+that set this limit. With the read register at the macro's pins, a lead L of the RAM's
+clock over its read registers adds to it one for one. We aim for L = 0.30 ns, which
+leaves about 0.3 ns after a 0.32 ns setup and covers the move from estimated to
+extracted wires. The lead is capped at 0.45 ns: the tree builder holds the flops'
+own spread to 0.3 ns, the read registers sit near its middle, and a RAM clock pin
+0.45 ns ahead of them then stays within the 0.6 ns skew limit. The early clock costs
+the RAM's own setup, whose inputs have more than 1 ns to spare, and lowers the hold
+that its data inputs need (up to 1.08 ns at the slow corner).
+
+Clock tree of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's clock-tree stage is 1.0's, with one step after the tree is built. Each RAM
+clock pin whose lead over the mean arrival at its read registers is below 0.30 ns is
+moved from its leaf net to the net one buffer nearer the root, as long as the lead
+there stays within 0.45 ns, and a buffer left without loads is removed. On the grade's
+first tree the tree builder's own macro branch gave leads of 0.25 to 0.26 ns, and every
+RAM clock pin moved up one level to 0.41 ns (estimated wires). On the routed block the
+leads are 0.33 to 0.36 ns, and the four RAMs' read paths have 0.35 to 0.59 ns of slack
+(run g160-first). ``make g160-ram-clock`` reports the arrival at every RAM clock pin
+against its read registers.
+
+The count G
+~~~~~~~~~~~
+
+In the 1.1 layout the count runs about 600 um from the written flags to the result
+word and fails 6.25 ns by 0.52 ns. The plan was to register G, and the register was
+built and tried: loaded with the flags at the swap from the count of the accumulating
+bank's flags, and cleared with them by reset and memory test, it always equals the
+count of the held flags, so the result word, which shows the header while it is idle,
+changes in the same cycles as in 1.1 and no port sees the register. In the grade's
+own layout the count did not need it. The placer puts the flags by the fit engine's
+result registers (x = 1,012 to 1,080 um, y = 745 to 851 um, against the result word at
+x = 1,261 to 1,353 um under the north edge), and the unregistered count meets 6.25 ns
+with 1.28 ns to spare on the routed block. The cheapest stage closed the path, so the
+grade adds no RTL patch. The count path stays a class of its own in the grade's timing
+records and is held by sign-off's timing.
+
+How the grade is built
+~~~~~~~~~~~~~~~~~~~~~~
+
+Make copies the sources with the patches of ``eco/eco1/`` and ``grade/g160/`` applied
+into ``build/g160/src`` (the grade's only patch sets the design description's period
+and constraints). The copy is synthesized with the frozen synthesis script at 6.25 ns,
+and every stage writes to ``build/g160/pd``. The grade's stage scripts in
+``flow/g160/`` run release 1.0's stage scripts as they are, reading the grade's
+settings right after 1.0's, and the clock-tree stage adds the RAM branch above. The
+grade's constraints are in ``constraints/g160/``, its sign-off configuration is
+``signoff/nembus_aoa_g160.toml``, and its views are in ``build/g160/views``. Nothing of
+release 1.0 or 1.1 is an input of the grade's stages, except the 1.0 routed layout that
+its frozen check compares with, and the 1.0 and 1.1 routed layouts, GDS and views
+rebuild byte-identical with the grade's files in place (run release-2.0).

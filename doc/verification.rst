@@ -178,6 +178,40 @@ changes, but the assertion stops the run. About one reset in 256 in mid-traffic 
 meet it, and the ``reset``, ``review`` and ``saturation`` runs carry the same chance
 at other seeds. The sign-off runs use seed 1, which passes.
 
+Release 2.0
+-----------
+
+Release 2.0 has release 1.1's RTL and is verified with release 1.1's bench and model,
+which are locked for the grade. The grade's sign-off configuration runs them on the
+grade's copy of the sources, and every run passes there with ``scan_cycles`` 16,384.
+The bench compares result words in order, not by cycle, so it would pass a grade that
+sent the same words later. The lockstep check holds the cycles.
+
+For each of the bench's twelve runs at its seed, the lockstep check first runs the
+bench on release 1.1's RTL with a recorder bound into the DUT, which writes every
+input and output port in every cycle, sampled just before each rising edge and kept
+four-state. A replay testbench then drives the recorded inputs into release 2.0's RTL
+(in CI) or its hand-off netlist (in ``make signoff``), one cycle at a time, and
+compares every output port in every cycle, four-state exact, from the first cycle on.
+A record counts only if the bench passed. On the netlist ``scan_out`` is left out, since
+the chains are stitched in the layout while the RTL ties it low. All twelve runs match
+on the RTL and on the hand-off netlist, and a copy of the grade's sources with the
+result words one cycle late fails at the first cycle where the result register moves
+(``check-lockstep-negative``). The check has these limits:
+
+- The simulator's random stream differs from the one that sign-off's bench runs use,
+  so the records hold the same runs and seeds but not the same bits as sign-off's
+  runs.
+- One sample per cycle, with zero-delay netlists, so glitches are not seen.
+- ``scan_en`` and ``test_mode`` are low in every run, so the test modes are not
+  compared.
+- Netlists start from X only. Sign-off's netlist runs also start from random and
+  all-ones states, which this check does not repeat.
+
+The mutant draw on the grade's copy gives the survivors of release 1.1 (14, 16, 26,
+93 and 96), since the RTL is the same. Their reasons are those of mutants 13, 15, 25,
+93 and 96 below.
+
 Not covered
 -----------
 

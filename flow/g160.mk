@@ -128,8 +128,10 @@ g160-classes: views-g160 flow/g160/classes.tcl constraints/g160/func.sdc
 # The rules of release 1.0, pointed at the grade's database and constraints,
 # with their own output folders.
 G160_VIEWS := $(G160)/views
+# Two 2.0 neighbours may differ by 0.30 ns at their clk pins (nembus-aoa
+# integration notes), which their stream slacks must cover.
 G160_VIEW_VARS := VIEWS=$(G160_VIEWS) VIEWS_DB=$(G160_PD) VIEW_CHECKS=$(G160)/checks/views CHECKS=$(G160)/checks \
-    LEF_ANTENNA_CHECKS=$(G160)/checks/lef_antenna SDC_DIR=constraints/g160
+    LEF_ANTENNA_CHECKS=$(G160)/checks/lef_antenna SDC_DIR=constraints/g160 ABUT_SKEW_NS=0.30
 
 G160_CHECK_INPUTS := XCHECK_NETLIST=$(G160_PD)/final.v SCAN_NETLIST=$(G160_PD)/final.v CLOCK_DEF=$(G160_PD)/final.def \
     CLOCK_SPEF_SLOW=$(G160_VIEWS)/nembus_aoa_slow.spef CLOCK_SPEF_FAST=$(G160_VIEWS)/nembus_aoa_fast.spef \
