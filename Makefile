@@ -369,7 +369,7 @@ signoff-checks: build-1.0
 # any one does.
 SIGNOFF_FLAGS ?= -j 8
 
-signoff: signoff-checks checks-eco1 equivalence-eco1 signoff-checks-g160
+signoff: all signoff-checks checks-eco1 equivalence-eco1 signoff-checks-g160
 	signoff run signoff/nembus_aoa.toml $(SIGNOFF_FLAGS); first=$$?; \
 	    signoff run signoff/nembus_aoa_eco1.toml $(SIGNOFF_FLAGS); second=$$?; \
 	    signoff run signoff/nembus_aoa_g160.toml $(SIGNOFF_FLAGS); third=$$?; \
