@@ -130,3 +130,36 @@ RAMs without fill.
      - 0 in 1.0; 15 in the ECO's incremental route, rerouted before detailed routing
      - 0
      - 836,090 (1.1), 833,633 (1.0)
+   * - ``g160-start``, release 1.1's routed block under the 6.25 ns constraints of
+       release 2.0, commit 9d6f691
+     - timing only
+     - -0.709
+     - -19.843
+     - not timed
+     - as in 1.1
+     - 0
+     - 836,090
+   * - ``g160-first``, trial with G registered and the RAM clock lead at 0.25 ns
+     - clock tree
+     - 0 (worst +0.272, a RAM read, estimated wires)
+     - 0
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+   * - ``g160-first``, trial with G registered, lead at 0.30 ns
+     - GDS, flow timing only
+     - 0 (worst +0.438, a RAM read)
+     - 0
+     - +0.056
+     - 1 track over planning capacity, with free tracks
+     - 0
+     - 837,657
+   * - ``g160-first``, release 2.0 as released, no RTL change, lead at 0.30 ns
+     - GDS, whole sign-off (record row missing until the release run)
+     - 0 (worst +0.366, a RAM read)
+     - 0
+     - +0.065
+     - 10 tracks over planning capacity, with free tracks
+     - 0
+     - 836,256
