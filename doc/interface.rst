@@ -21,7 +21,8 @@ Ports
      - in
      - 1
      - south
-     - the only functional clock, 7.518 ns (133 MHz); 40 ns in the test modes
+     - the only functional clock, 7.518 ns (133 MHz), or 6.25 ns (160 MHz) in release 2.0;
+       40 ns in the test modes
    * - ``rst_n``
      - in
      - 1
@@ -396,7 +397,8 @@ an overrun changes a header already started. A group that G leaves out added
 nothing to P, E and N, so a fit with G below 32 is biased, and the controller can drop
 or rescale it. An integration whose every dwell was dropped still sends its four
 words, with G = 0 and P = E = N = 0. Release 1.0 sends zero in ``[21:16]``, and G
-first appears in release 1.1, the block after its first ECO.
+first appears in release 1.1, the block after its first ECO. Release 2.0 behaves as
+release 1.1 in every cycle at every port.
 
 A word is transferred at each edge at which ``res_valid`` and ``res_ready`` are both
 high. ``res_ready`` acts on the output register directly, so the next word can follow

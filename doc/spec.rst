@@ -2,7 +2,8 @@ nembus-aoa specification
 ========================
 
 nembus-aoa is the angle-of-arrival tracker of the flat-panel terminal's baseband
-chip, hardened as one flat macro (``nembus_aoa``) on IHP SG13G2 at 133 MHz. The chip
+chip, hardened as one flat macro (``nembus_aoa``) on IHP SG13G2 at 133 MHz, and at
+160 MHz in release 2.0 (see Release 2.0). The chip
 abuts four instances in a row, one for each tracked satellite beam. Each instance
 locks an NCO to the pilot in its own sum beam, correlates the eight tracking
 receivers against that reference over every dwell, and once a scan of the panel's
@@ -899,7 +900,7 @@ and every stage writes to ``build/g160/pd``. The grade's stage scripts in
 ``flow/g160/`` run release 1.0's stage scripts as they are, reading the grade's
 settings right after 1.0's, and the clock-tree stage adds the RAM branch above. The
 grade's constraints are in ``constraints/g160/``, its sign-off configuration is
-``signoff/nembus_aoa_g160.toml``, and its views are in ``build/g160/views``. Nothing of
-release 1.0 or 1.1 is an input of the grade's stages, except the 1.0 routed layout that
-its frozen check compares with, and the 1.0 and 1.1 routed layouts, GDS and views
-rebuild byte-identical with the grade's files in place (run release-2.0).
+``signoff/nembus_aoa_g160.toml``, and its views are in ``build/g160/views``. No file of the
+grade is an input of a release 1.0 or 1.1 stage, and the 1.0 and 1.1 routed layouts,
+GDS and views rebuild byte-identical with the grade's files in place (run
+release-2.0).
