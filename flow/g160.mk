@@ -140,7 +140,7 @@ G160_CHECK_INPUTS := XCHECK_NETLIST=$(G160_PD)/final.v SCAN_NETLIST=$(G160_PD)/f
 
 G160_CHECKS := check-floorplan check-utilisation check-xcheck check-xcheck-netlist check-scan check-clock-tree \
     check-stream-pins check-views check-abutment check-abutment-flat check-lef-antenna check-handoff-sdc \
-    check-scan-enable
+    check-scan-enable $(SIGNOFF_NEGATIVE_CHECKS)
 
 .PHONY: views-g160 checks-g160 equivalence-g160 picture-g160
 
