@@ -27,3 +27,17 @@ nembus_aoa_eco1,setup_slack_ns,0.717165
 nembus_aoa_eco1,synth_cells,29304
 nembus_aoa_eco1,timed_endpoints,28753
 nembus_aoa_eco1,wire_length_um,1.88753e+06
+nembus_aoa_g160,bench_scan_cycles,16384
+nembus_aoa_g160,cell_area_um2,543856
+nembus_aoa_g160,core_area_um2,1.50207e+06
+nembus_aoa_g160,die_area_um2,1.52116e+06
+nembus_aoa_g160,excepted_endpoints,4214
+nembus_aoa_g160,exceptions,12
+nembus_aoa_g160,hold_slack_ns,0.06453
+nembus_aoa_g160,max_delays_ns,24
+nembus_aoa_g160,period_ns,6.25
+nembus_aoa_g160,power_mw,53.8
+nembus_aoa_g160,setup_slack_ns,0.366296
+nembus_aoa_g160,synth_cells,29511
+nembus_aoa_g160,timed_endpoints,28753
+nembus_aoa_g160,wire_length_um,1.86633e+06
