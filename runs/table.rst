@@ -163,3 +163,11 @@ RAMs without fill.
      - 10 tracks over planning capacity, with free tracks
      - 0
      - 836,256
+   * - ``release-2.0``, clean clone of a5223e4
+     - release, SIGNOFF PASS for the three configurations, nothing open
+     - 0 (worst +0.366 in 2.0 at 6.25 ns, +0.717 in 1.1, +1.305 in 1.0)
+     - 0
+     - +0.065 (2.0), +0.067 (1.0, 1.1)
+     - 10 tracks over planning capacity in 2.0, with free tracks
+     - 0
+     - 836,256 (2.0), 836,090 (1.1), 833,633 (1.0)
