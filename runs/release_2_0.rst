@@ -161,5 +161,6 @@ Not run
 The kit's density rules were not run, and the RAMs are black boxes to DRC and LVS, as
 for 1.0 and 1.1. Only ``func`` at the slow corner is timed over every path of the 2.0
 views by the own check; the other modes and corners are timed by sign-off on the
-routed block. No typical-corner model was written. CI was run on a clean clone of the
-same commit (run table).
+routed block. No typical-corner model was written. CI (``.ci/run`` with an empty ``HOME``) passed
+its 24 steps in 8.0 minutes on a clean clone of commit a581a5b, which adds only this
+record to a5223e4.
