@@ -49,7 +49,7 @@ Own checks on release 2.0
   PASS lef_antenna: 475 figures on 475 signal pins agree with their cells
   PASS handoff_sdc: every port slack of the hand-off SDCs within 1 ps of the project's, worst 0.0040 ps
   PASS scan_enable: switching 20.000 ns after a clk edge lies within 0.485 to 34.359 ns at the slow corner
-  eqcheck exit 0
+  (equivalence of the hand-off netlist with the grade's RTL: exit 0)
   PASS lef_compare: nembus_aoa outline, 477 pins and their order along each edge match, antenna figures not compared, ...
   PASS netlist_match: build/g160/views/nembus_aoa.v equals build/g160/pd/final.v in 1 module, 92569 instances and 120694 pin connections
   PASS view_setup: worst setup slack 0.353 ns from u_sums_0.u_ram/A_DOUT[22] to u_sums_0.dout[22]$_DFF_P_/D, no failing endpoint
