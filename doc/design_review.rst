@@ -289,3 +289,63 @@ against the block as released in 1.1 and the kit's RAM and cell Liberty files.
      - The scan-enable check runs on the 2.0 views, and the integration notes give
        the new window.
      - ``check-scan-enable`` in ``make checks-g160``
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 laid out again with spare cells for metal-only changes
+(nembus-aoa specification, section Release 2.1). Its plan was reviewed against
+release 2.0 as signed off and the kit's cell Liberty files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 32 25
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - Spare flip-flops outside the chains fail the grade's floorplan check, which
+       counts every scan flop and requires each on a chain and ``scan_en`` at each
+       scan-enable pin. With 36 spare flops on a tied scan enable, 36 flops would be
+       unchained and ``scan_en`` would reach 3,994 of 4,030 pins, and a spare flop
+       that a later change uses would not be scannable.
+     - serious
+     - The spare flip-flops are stitched into the chains with scan enable from
+       ``scan_en`` and data tied low. The chains grow to 503 or 504 flops.
+     - floorplan check (4,030 scan flops, none outside the chains), scan chain and
+       shift checks on 2.1, spare check (flops on a chain)
+   * - P2
+     - Nothing would show that the handed-off views hold the spares. Views written
+       from the 2.0 database pass equivalence, lockstep, the LEF comparison and setup
+       at 6.25 ns, and the netlist match reads the grade's folder by default.
+     - moderate
+     - The spare check also reads the hand-off netlist and GDS, and the 2.1 netlist
+       match compares the hand-off netlist with the netlist written from the 2.1
+       routed database. Both fail on 2.0's views.
+     - ``check-spares`` and ``check-netlist-match`` on the 2.1 views, with 2.0's
+       views as bad inputs (``check-spares-negative``,
+       ``check-netlist-match-g160s-negative``)
+   * - P3
+     - A fix that reaches a RAM data input could not add its hold delay in metal.
+       The inputs need up to 1.08 ns of hold at the slow corner, and the group had
+       only a buffer and inverters.
+     - moderate
+     - One delay cell (``sg13g2_dlygate4sd3_1``) in every group.
+     - spare check (counts by type, 36 delay cells)
+   * - P4
+     - The group's figures were wrong: 15 cells were listed as 16, and 576 cells as
+       580.
+     - minor
+     - With the delay cell a group is 16 cells and 243.15 um2, and 36 groups are
+       8,753 um2, 0.59 points of the core less the keep-out: 53.58% against 2.0's
+       52.99%.
+     - utilisation check on 2.1, read at global placement with the spares in
+   * - P5
+     - The plan placed decap cells after the spares as in 2.0, but 2.0 places filler
+       only, because the kit's decap cells break a Metal1 rule.
+     - minor
+     - Filler only, as in 2.0.
+     - DRC in sign-off

@@ -904,3 +904,204 @@ grade's constraints are in ``constraints/g160/``, its sign-off configuration is
 grade is an input of a release 1.0 or 1.1 stage, and the 1.0 and 1.1 routed layouts,
 GDS and views rebuild byte-identical with the grade's files in place (run
 release-2.0).
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 laid out again with spare cells spread through the
+standard-cell area, so that a small fix to the block can later be made in the metal
+layers alone and the base masks stay. It has release 2.0's netlist, function (1.1's,
+cycle for cycle at every port), ports, pins, pin order, outline, keep-out, period,
+constraints, budgets and clock-tree design, the early RAM branch included. The spares
+are not connected to the function: their inputs are tied and their outputs are open.
+
+What holds and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.1
+   * - netlist, function, testbench and model
+     - release 2.0's (the grade's synthesis, 1.1's function, 1.1's bench)
+   * - constraints, budgets, clock tree
+     - release 2.0's, with the spare flip-flops among the tree's sinks
+   * - outline, pins, keep-out
+     - release 1.0's, with utilisation 53% within one point, read with the spares in
+   * - added
+     - 36 spare groups of 16 cells, 576 cells and 8,753 um2
+   * - scan chains
+     - eight, every flop including the spare flip-flops, 503 or 504 flops each
+
+Layers of a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change of this block keeps every layer up to and including Metal1 (the
+cells, their pins and the rails) and every layer from Via4 up (Metal5, TopVia1 and
+TopMetal1, which carry the power grid and the long signal runs). It may change Via1,
+Metal2, Via2, Metal3, Via3 and Metal4. Signals already route on Metal2 to Metal5 and
+every cell pin is reached through Via1, so a spare's tie connection leaves its Metal1
+pin through Via1 and can be cut on Metal2 to Metal4, and a fix reaches a spare pin
+there too. For that, no tie net may run on Metal1 outside its cells. A net whose wire
+must change on Metal5 cannot be part of a metal-only fix.
+
+The spare group
+~~~~~~~~~~~~~~~
+
+One group holds the cells that fixes in this design call for, in drives that can
+drive a few hundred um of wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - kit cell
+     - area each (um2)
+   * - two 2-input NAND
+     - ``sg13g2_nand2_2``
+     - 10.89
+   * - two 2-input NOR
+     - ``sg13g2_nor2_2``
+     - 10.89
+   * - one 2-input AND
+     - ``sg13g2_and2_2``
+     - 10.89
+   * - one XOR
+     - ``sg13g2_xor2_1`` (the kit's only drive)
+     - 14.52
+   * - one 2:1 multiplexer
+     - ``sg13g2_mux2_2``
+     - 19.96
+   * - one AOI21
+     - ``sg13g2_a21oi_2``
+     - 14.52
+   * - one OAI21
+     - ``sg13g2_o21ai_1`` (the kit's only drive)
+     - 9.07
+   * - two inverters
+     - ``sg13g2_inv_4``
+     - 10.89
+   * - one buffer
+     - ``sg13g2_buf_4``
+     - 14.52
+   * - one delay cell
+     - ``sg13g2_dlygate4sd3_1``
+     - 16.33
+   * - one scan flip-flop with asynchronous reset
+     - ``sg13g2_sdfrbpq_1``, the design's own (3,850 of its 3,994 flops)
+     - 63.50
+   * - one tie-high and one tie-low
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 7.26 each
+
+That is 16 cells and 243.15 um2 (Liberty areas, equal to the cells' outlines). The
+delay cell gives a fix that reaches a RAM data input the hold that those inputs need,
+up to 1.08 ns at the slow corner, which the buffer and inverters alone cannot add in
+metal. The tie-high cell holds the inputs of the NAND, AND, multiplexer, AOI21 and
+inverters and the flip-flop's reset, and the tie-low cell those of the NOR, XOR,
+OAI21, buffer and delay cell and the flip-flop's data input. The flip-flop's clock is
+the block's clock, its scan enable is ``scan_en`` and its scan data comes from its
+chain.
+
+The 36 groups are 576 cells and 8,753 um2, 2% of the synthesized count. Utilisation
+as Outline defines it (cells with the scan flops and macros over the core less the
+keep-out, at global placement) was 52.99% in release 2.0. The spares add 8,753 of the
+1,488,569 um2, 0.59 points, and release 2.1 reads 53.58%, inside 53% and one point
+(run g160s-first).
+
+Where the groups go
+~~~~~~~~~~~~~~~~~~~
+
+Groups follow the logic, not a grid. Each unit gets groups in proportion to its
+cells and registers, and each group sits at the centre of a cluster of its unit's
+registers after global placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - groups
+     - registers, found by instance name
+   * - each correlator lane
+     - 2 (16 in all)
+     - ``g_lane[N].*``
+   * - pilot loop
+     - 4
+     - ``u_pilot_loop.*``, ``u_delay.*``
+   * - fit engine
+     - 6
+     - ``u_fit_engine.*``, ``u_coef.*``, less the result registers
+   * - dwell sums, by the sums memories
+     - 3
+     - ``u_dwell_sums.*``, ``u_sums_0.*``, ``u_sums_1.*``
+   * - stream and configuration registers, west and east
+     - 3
+     - ``u_stream_in.*``, ``u_config.*``
+   * - result registers, north edge
+     - 2
+     - the registers that drive the ``res_`` ports, traced through buffers
+   * - test-bus registers, south edge
+     - 2
+     - ``u_mbist_bus.*``
+
+The spare step clusters a unit's registers by k-means into as many clusters as the
+unit has groups, started from equal slices along the direction in which they spread
+most, so the same placement always gives the same centres. Each group's cells then go,
+largest first, to the free sites nearest its centre. They stay out of the keep-out and
+the RAM halos, which have no rows, out of the band between each RAM's output pins and
+its read registers (widened by 5 um), and off the registers held at the pins. The
+spares are placed and fixed before detailed placement, so the rest of the design is
+legalised around them and no later stage moves them. The step writes its plan (group,
+unit, cell, type, place and orientation of every spare) and the registers of each unit
+into the build, and the spare check and spare report read them.
+
+The figure that says the groups serve their units is the distance from every register
+to the nearest spare of each type, by unit, with the free Metal2 to Metal4 tracks
+around each group from the global router. Both are in the spare report.
+
+How the spares are connected and kept
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spares are created after global placement and before scan stitching and detailed
+placement, and every name starts with ``spare_``, then the unit and group
+(``spare_lane3_1_mux2``). The combinational cells, the tie cells and the two tie nets
+of each group are ``dont_touch``, so repair neither buffers the tie nets nor resizes
+or removes a spare. The flip-flops are left free, because the tree builder stops at a
+flop that is ``dont_touch``. They hang on the clock tree like every other sink, so a
+fix that uses one needs no clock wire and the signed-off tree stays balanced, and they
+are stitched into the chains by the stitching step like every other flop, with scan
+enable from ``scan_en``. Every flop of the block is then on a chain, the shift check
+clocks the spares, and a flop that a fix uses is scannable. The eight chains grow from
+499 or 500 flops to 503 or 504. Filler cells come after the spares, as in release 2.0
+(filler only, since the kit's decap cells break a Metal1 rule).
+
+A stage that removes, resizes or moves a spare is a fault of the flow. The spare check
+reads the routed DEF, the hand-off netlist and the GDS, and fails unless every planned
+spare is there with its type, place and unit, every combinational input is tied
+through its group's tie cells and every combinational output is open, every spare
+flip-flop is on a clock-tree leaf and on a chain with its data input tied, and no tie
+net runs on Metal1 outside its cells.
+
+What the spares serve
+~~~~~~~~~~~~~~~~~~~~~
+
+A group holds 13 logic cells and a flop, and a unit has two to six groups, so the
+spares serve fixes of a few to a few tens of gates near one unit: an inverted or
+swapped select, a missed enable term, a changed constant, a register more on a path, a
+hold delay into a RAM. A fix that needs more gates or flops in one place than the unit's
+groups hold, cells of another kind (an adder, a wider multiplexer), a new port, a
+change on Metal5 or above, or a change the size of release 1.1 (272 cells across the
+block) needs a new base.
+
+How release 2.1 is built
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 builds in ``build/g160_spares``. Its netlist is the grade's, copied there.
+Its stages are the grade's stage scripts, with the build folder set to
+``build/g160_spares``. Only placement has a script of its own,
+``flow/g160_spares/place.tcl``, which runs the grade's placement and adds the spare
+step (``flow/g160_spares/spares.tcl``, with ``flow/g160_spares/settings.tcl``) after
+global placement. The sign-off configuration is ``signoff/nembus_aoa_g160_spares.toml``
+and the views are in ``build/g160_spares/views``. No file of release 2.1 is an input
+of a 1.0, 1.1 or 2.0 stage.
