@@ -396,5 +396,6 @@ release:
 
 include flow/eco1.mk
 include flow/g160.mk
+include flow/g160_spares.mk
 include scripts/lockstep.mk
 include scripts/g160_checks.mk
