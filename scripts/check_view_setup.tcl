@@ -58,6 +58,29 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     fail "cannot read the parasitic annotation report"
 }
+
+# Open outputs
+# A driver pin without a net (an unused spare cell's output) has no wire to
+# annotate and starts no path, so it is counted apart.
+set open_outputs 0
+set section ""
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ (partially )?unannotated drivers} $name -> partially]} {
+        set section [expr {$partially eq "" ? "unannotated" : "partial"}]
+        continue
+    }
+    if {$section ne "unannotated" || $name eq ""} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [get_nets -quiet -of_objects $pin] in {{} NULL}} {
+        incr open_outputs
+    }
+}
+if {$open_outputs > $unannotated} {
+    fail "cannot read the unannotated drivers from the parasitic annotation report"
+}
+set unannotated [expr {$unannotated - $open_outputs}]
+puts "view_setup_open_outputs $open_outputs"
 puts "view_setup_unannotated_drivers $unannotated, partially $partial"
 if {$unannotated + $partial > 0} {
     puts [join [lrange [split [string trim $annotation] "\n"] 0 20] "\n"]
