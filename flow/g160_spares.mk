@@ -98,9 +98,19 @@ views-g160s: $(G160S_PD)/final.gds
 	$(MAKE) --no-print-directory views $(G160S_VIEW_VARS)
 
 # The 2.1 hand-off netlist against the grade's RTL
-equivalence-g160s: views-g160s
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(G160S_VIEWS)/nembus_aoa.v EQ_DIR=$(G160S)/equivalence \
-	    $(G160_SYNTH_VARS)
+# The spares have no partner in the RTL, and the proof's glitch rule stops at a
+# register without one. They are taken out of a copy of the netlist, which must
+# hold all 576, and the spare check holds them instead: their inputs tied, their
+# outputs open and the flops' outputs only on the scan chains, which the proof
+# holds off with scan_en low.
+G160S_SPARE_COUNT := 576
+G160S_STRIP = python3 scripts/strip_spares.py --expect $(G160S_SPARE_COUNT)
+
+equivalence-g160s: views-g160s scripts/strip_spares.py
+	@mkdir -p $(G160S)/equivalence_netlist
+	$(G160S_STRIP) $(G160S_VIEWS)/nembus_aoa.v --out $(G160S)/equivalence_netlist/nembus_aoa.v
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(G160S)/equivalence_netlist/nembus_aoa.v \
+	    EQ_DIR=$(G160S)/equivalence $(G160_SYNTH_VARS)
 
 checks-g160s: views-g160s
 	@for step in $(G160_CHECKS); do \
@@ -167,6 +177,8 @@ check-floorplan-g160s: $(G160S_PD)/4_place.odb
 early-g160s: $(G160S_PD)/4_place.odb
 	signoff run signoff/nembus_aoa_g160_spares.toml --early $(G160S_PD)/4_place.def
 
-ci-equivalence-g160s: $(G160S_PD)/4_place.odb
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(G160S_PD)/4_place.v EQ_DIR=$(G160S)/equivalence_place \
-	    $(G160_SYNTH_VARS)
+ci-equivalence-g160s: $(G160S_PD)/4_place.odb scripts/strip_spares.py
+	@mkdir -p $(G160S)/equivalence_place_netlist
+	$(G160S_STRIP) $(G160S_PD)/4_place.v --out $(G160S)/equivalence_place_netlist/nembus_aoa.v
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(G160S)/equivalence_place_netlist/nembus_aoa.v \
+	    EQ_DIR=$(G160S)/equivalence_place $(G160_SYNTH_VARS)
