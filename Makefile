@@ -339,12 +339,14 @@ check-abutment-flat-negative: $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_fast.spe
 	    $(call check_failed,$(VIEW_CHECKS)/abutment_late_clock.log,FAIL abutment_flat: hold slack .* at the fast corner)
 
 # Every result and the whole sign-off
-# Release 1.0 alone, the first ECO on its database, and the 160 MHz grade
-.PHONY: all build-1.0 build-1.1 build-2.0 signoff signoff-checks
+# Release 1.0 alone, the first ECO on its database, the 160 MHz grade, and the
+# grade with spare cells
+.PHONY: all build-1.0 build-1.1 build-2.0 build-2.1 signoff signoff-checks
 build-1.0: synth gds views picture picture-routed
 build-1.1: views-eco1 picture-eco1
 build-2.0: views-g160 picture-g160 g160-ram-clock
-all: build-1.0 build-1.1 build-2.0
+build-2.1: views-g160s picture-g160s g160s-ram-clock
+all: build-1.0 build-1.1 build-2.0 build-2.1
 
 SIGNOFF_CHECKS := check-floorplan check-xcheck check-xcheck-netlist check-scan check-clock-tree \
     check-utilisation check-stream-pins check-views check-abutment check-abutment-flat check-lef-antenna \
@@ -369,14 +371,15 @@ signoff-checks: build-1.0
 # any one does.
 SIGNOFF_FLAGS ?= -j 8
 
-signoff: all signoff-checks checks-eco1 equivalence-eco1 signoff-checks-g160
+signoff: all signoff-checks checks-eco1 equivalence-eco1 signoff-checks-g160 signoff-checks-g160s
 	signoff run signoff/nembus_aoa.toml $(SIGNOFF_FLAGS); first=$$?; \
 	    signoff run signoff/nembus_aoa_eco1.toml $(SIGNOFF_FLAGS); second=$$?; \
 	    signoff run signoff/nembus_aoa_g160.toml $(SIGNOFF_FLAGS); third=$$?; \
-	    test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0
+	    signoff run signoff/nembus_aoa_g160_spares.toml $(SIGNOFF_FLAGS); fourth=$$?; \
+	    test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0
 
 # Each release alone
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.0
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
 signoff-1.0: signoff-checks
 	signoff run signoff/nembus_aoa.toml $(SIGNOFF_FLAGS)
 
@@ -386,16 +389,22 @@ signoff-1.1: checks-eco1 equivalence-eco1
 signoff-2.0: signoff-checks-g160
 	signoff run signoff/nembus_aoa_g160.toml $(SIGNOFF_FLAGS)
 
+signoff-2.1: signoff-checks-g160s
+	signoff run signoff/nembus_aoa_g160_spares.toml $(SIGNOFF_FLAGS)
+
 # The release bars, on what make signoff built
 .PHONY: release
 release:
 	signoff run signoff/nembus_aoa.toml --release --out build/signoff/release -j 8; first=$$?; \
 	    signoff run signoff/nembus_aoa_eco1.toml --release --out build/signoff/release_eco1 -j 8; second=$$?; \
 	    signoff run signoff/nembus_aoa_g160.toml --release --out build/signoff/release_g160 -j 8; third=$$?; \
-	    test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0
+	    signoff run signoff/nembus_aoa_g160_spares.toml --release --out build/signoff/release_g160_spares -j 8; \
+	    fourth=$$?; \
+	    test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0
 
 include flow/eco1.mk
 include flow/g160.mk
 include flow/g160_spares.mk
+include scripts/spare_report.mk
 include scripts/lockstep.mk
 include scripts/g160_checks.mk
