@@ -408,3 +408,4 @@ include flow/g160_spares.mk
 include scripts/spare_report.mk
 include scripts/lockstep.mk
 include scripts/g160_checks.mk
+include scripts/spares.mk
