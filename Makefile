@@ -99,11 +99,14 @@ early: $(PD)/4_place.odb
 
 # Continuous integration
 # The function checks of every release, the lockstep check of the grade's RTL,
-# and for release 1.0 and the grade the flow through placement, equivalence of
-# the placed netlist, the early constraint check and the floorplan check, then
-# the own checks with their bad inputs. Each step stops the run when it fails.
+# and for release 1.0, the grade and release 2.1 the flow through placement,
+# equivalence of the placed netlist, the early constraint check and the
+# floorplan check, then the spare check on the routed 2.1 layout (2.0's routed
+# layout as its bad input) and the own checks with their bad inputs. Each step
+# stops the run when it fails.
 CI_STEPS := ci-function ci-eco1 ci-g160 check-lockstep-rtl check-lockstep-negative place ci-equivalence early \
     check-floorplan check-floorplan-fails g160-place ci-equivalence-g160 early-g160 check-floorplan-g160 \
+    g160s-place ci-equivalence-g160s early-g160s check-floorplan-g160s ci-spares \
     check-xcheck check-xcheck-negative check-lanes check-lanes-negative check-scan check-scan-negative \
     check-utilisation check-utilisation-negative check-stream-pins check-stream-pins-negative
 
