@@ -501,3 +501,274 @@ At the grade's ``scan_en`` pin the switch must come at least 0.485 ns (slow corn
 and at most 34.359 ns after a rising ``clk`` edge, and at the fast corner between
 0.256 and 37.684 ns (``check-scan-enable`` on the 2.0 views). A switch at the falling
 edge, 20 ns in, meets both, as in 1.x.
+
+Release 2.1, spare cells
+------------------------
+
+Release 2.1 is release 2.0 with spare cells in the standard-cell area, for fixes made
+later in metal alone. Its function, ports, pins, pin order, outline, keep-out, period,
+constraints and budgets are 2.0's, and ``make views-g160s`` builds its views into
+``build/g160_spares/views`` under the same file names. Its LEF equals 2.0's in outline,
+pins, pin order, supply pins and keep-out (``check-lef-compare-g160`` against the 2.0
+LEF). The pins' antenna figures follow 2.1's own cells and wires, so the chip takes the
+2.1 LEF for its antenna checks.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 36 spare groups, 576 cells in all. Each group has two
+``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, one each of ``sg13g2_and2_2``,
+``sg13g2_xor2_1``, ``sg13g2_mux2_2``, ``sg13g2_a21oi_2`` and ``sg13g2_o21ai_1``, two
+``sg13g2_inv_4``, one ``sg13g2_buf_4``, one delay cell ``sg13g2_dlygate4sd3_1``, one
+scan flip-flop ``sg13g2_sdfrbpq_1``, and the ``sg13g2_tiehi`` and ``sg13g2_tielo``
+that tie the others' inputs. Every name starts with the group's name
+(``spare_fit_engine_2_mux2``, ``spare_fit_engine_2_high``). The combinational
+spares' outputs are open. The flip-flop is clocked from a leaf of the clock tree, has
+its data input tied low, its reset tied high and its scan enable on ``scan_en``, and
+sits on a scan chain. The groups lie by the registers of the unit named, in these
+boxes (um, from the die's lower-left corner, run g160s-first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - unit
+     - registers served
+     - cells from (x, y)
+     - to (x, y)
+   * - ``spare_lane0_0``
+     - lane0
+     - 144
+     - 322.6, 393.1
+     - 345.1, 412.0
+   * - ``spare_lane0_1``
+     - lane0
+     - 97
+     - 481.9, 476.3
+     - 503.0, 499.0
+   * - ``spare_lane1_0``
+     - lane1
+     - 87
+     - 663.4, 400.7
+     - 685.0, 423.4
+   * - ``spare_lane1_1``
+     - lane1
+     - 154
+     - 758.9, 249.5
+     - 778.1, 272.2
+   * - ``spare_lane2_0``
+     - lane2
+     - 107
+     - 721.4, 472.5
+     - 744.0, 491.4
+   * - ``spare_lane2_1``
+     - lane2
+     - 134
+     - 952.3, 404.5
+     - 974.4, 423.4
+   * - ``spare_lane3_0``
+     - lane3
+     - 117
+     - 834.2, 540.5
+     - 853.4, 563.2
+   * - ``spare_lane3_1``
+     - lane3
+     - 124
+     - 947.0, 245.7
+     - 969.6, 264.6
+   * - ``spare_lane4_0``
+     - lane4
+     - 119
+     - 772.3, 672.8
+     - 794.9, 691.7
+   * - ``spare_lane4_1``
+     - lane4
+     - 122
+     - 916.8, 676.6
+     - 938.4, 699.3
+   * - ``spare_lane5_0``
+     - lane5
+     - 121
+     - 372.0, 756.0
+     - 394.6, 774.9
+   * - ``spare_lane5_1``
+     - lane5
+     - 120
+     - 518.4, 722.0
+     - 541.0, 740.9
+   * - ``spare_lane6_0``
+     - lane6
+     - 142
+     - 204.5, 521.6
+     - 227.0, 540.5
+   * - ``spare_lane6_1``
+     - lane6
+     - 99
+     - 419.0, 544.3
+     - 439.7, 567.0
+   * - ``spare_lane7_0``
+     - lane7
+     - 149
+     - 249.1, 669.1
+     - 269.8, 691.7
+   * - ``spare_lane7_1``
+     - lane7
+     - 92
+     - 480.0, 627.5
+     - 502.6, 646.4
+   * - ``spare_pilot_loop_0``
+     - pilot loop
+     - 58
+     - 256.8, 173.9
+     - 285.6, 189.0
+   * - ``spare_pilot_loop_1``
+     - pilot loop
+     - 91
+     - 433.9, 302.4
+     - 453.1, 325.1
+   * - ``spare_pilot_loop_2``
+     - pilot loop
+     - 138
+     - 507.8, 192.8
+     - 530.4, 211.7
+   * - ``spare_pilot_loop_3``
+     - pilot loop
+     - 30
+     - 545.8, 30.2
+     - 568.3, 60.5
+   * - ``spare_fit_engine_0``
+     - fit engine
+     - 64
+     - 887.5, 173.9
+     - 909.1, 192.8
+   * - ``spare_fit_engine_1``
+     - fit engine
+     - 140
+     - 1052.6, 646.4
+     - 1073.3, 669.1
+   * - ``spare_fit_engine_2``
+     - fit engine
+     - 158
+     - 1142.9, 415.8
+     - 1162.1, 438.5
+   * - ``spare_fit_engine_3``
+     - fit engine
+     - 148
+     - 1247.0, 604.8
+     - 1269.6, 623.7
+   * - ``spare_fit_engine_4``
+     - fit engine
+     - 115
+     - 1254.2, 801.4
+     - 1275.8, 820.3
+   * - ``spare_fit_engine_5``
+     - fit engine
+     - 90
+     - 1286.9, 200.3
+     - 1308.5, 223.0
+   * - ``spare_dwell_sums_0``
+     - dwell sums
+     - 41
+     - 245.3, 842.9
+     - 274.1, 858.1
+   * - ``spare_dwell_sums_1``
+     - dwell sums
+     - 282
+     - 722.4, 718.2
+     - 741.6, 740.9
+   * - ``spare_dwell_sums_2``
+     - dwell sums
+     - 124
+     - 1042.6, 824.0
+     - 1064.2, 842.9
+   * - ``spare_stream_config_0``
+     - stream config
+     - 131
+     - 21.1, 525.4
+     - 88.3, 548.1
+   * - ``spare_stream_config_1``
+     - stream config
+     - 147
+     - 605.3, 374.2
+     - 627.8, 393.1
+   * - ``spare_stream_config_2``
+     - stream config
+     - 131
+     - 1410.2, 525.4
+     - 1477.4, 548.1
+   * - ``spare_results_0``
+     - results
+     - 25
+     - 1266.7, 967.7
+     - 1313.3, 994.1
+   * - ``spare_results_1``
+     - results
+     - 9
+     - 1327.2, 975.2
+     - 1363.2, 1005.5
+   * - ``spare_test_bus_0``
+     - test bus
+     - 72
+     - 583.2, 102.1
+     - 607.2, 124.7
+   * - ``spare_test_bus_1``
+     - test bus
+     - 80
+     - 647.0, 151.2
+     - 683.5, 189.0
+
+Distances from every register to the nearest spare of each type, and the free tracks
+around each group, are in the spare report (``make spare-report``, run g160s-first).
+
+Layers of a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change that keeps the base masks may change only Via1, Metal2, Via2, Metal3, Via3
+and Metal4. Everything up to and including Metal1, and Via4 and above (Metal5,
+TopVia1 and TopMetal1), stay. A spare is taken into use by cutting its tie wire on
+Metal2 to Metal4 above the pin's Via1 and wiring the pin on those layers. Its output
+is reached the same way. The tie nets never run on Metal1 outside their cells. A
+changed block comes with a new LEF, netlist and timing views, and the chip repeats its
+antenna check on the new LEF, since a reconnected pin can change its figures.
+
+Clock and neighbours
+~~~~~~~~~~~~~~~~~~~~
+
+The 2.1 tree reaches 4,040 sinks, the 36 spare flip-flops among them, in these delays
+from the ``clk`` pin (own clock-tree check, run g160s-first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest sink
+     - latest sink
+     - skew
+   * - slow
+     - 0.809 ns
+     - 1.341 ns
+     - 0.532 ns
+   * - fast
+     - 0.334 ns
+     - 0.540 ns
+     - 0.206 ns
+
+The earliest sinks are the RAM clock pins, which lead their read registers by 0.32 to
+0.40 ns (``make g160s-ram-clock``). The hand-off SDCs take the mean arrival as 1.22 ns
+at the slow corner and 0.50 ns at the fast one.
+
+Two abutted 2.1 instances give a worst stream hold slack of 0.321 ns at the fast
+corner, flat (0.326 ns on the models), against 0.363 ns for 2.0. With the 60 ps kept
+for the chip's extraction and clock slew, two 2.1 neighbours tolerate up to 0.26 ns of
+skew between their ``clk`` pins. The abutment checks of 2.1 pass the grade's 0.30 ns
+bound, but with 21 ps and not 60 ps to spare, so a chip that may take 2.1 keeps to
+the 0.25 ns of release 1.x.
+
+Scan
+~~~~
+
+Every chain holds 503 or 504 flops (4,030 in all, spares included), so a load takes
+504 shift cycles. At the ``scan_en`` pin of 2.1 the switch must come at least
+0.106 ns and at most 33.765 ns after a rising ``clk`` edge at the slow corner, and
+between 0.105 and 37.488 ns at the fast corner (``check-scan-enable`` on the 2.1
+views). A switch at the falling edge, 20 ns in, meets both, as before.

@@ -212,6 +212,31 @@ The mutant draw on the grade's copy gives the survivors of release 1.1 (14, 16, 
 93 and 96), since the RTL is the same. Their reasons are those of mutants 13, 15, 25,
 93 and 96 below.
 
+Release 2.1
+-----------
+
+Release 2.1 has release 2.0's netlist, and its sign-off configuration runs release
+1.1's bench, model and mutant draw on the grade's copy of the sources, as for 2.0.
+What is new is in the layout, so it is held by the checks of the layout and views:
+
+- The lockstep check replays the twelve recorded runs of release 1.1's RTL on the
+  2.1 hand-off netlist, every output port but ``scan_out`` in every cycle.
+- The equivalence proof compares the 2.1 hand-off netlist with the grade's RTL. The
+  spares have no partner in the RTL, so they are taken out of a copy of the netlist
+  first (all 576 must be there, and each spare flop's chain is bridged), and the
+  proof covers the rest. The spare check holds the spares themselves.
+- The spare check reads the routed DEF, the hand-off netlist and the GDS against the
+  plan that the spare step wrote. It fails on a layout with a spare removed, on one
+  with a spare input left open and on release 2.0's views.
+- The scan chain and shift checks run on the 2.1 netlist, whose chains hold the spare
+  flops, and the floorplan check counts every scan flop on a chain.
+- The netlist match compares the hand-off netlist with the netlist written from the
+  2.1 routed database, and fails on 2.0's views.
+
+The spare flops start unknown, like every flop without reset, and take their tied
+data input at the first clock edge. No run drives a spare, so a later change that uses
+one needs its own tests.
+
 Not covered
 -----------
 
