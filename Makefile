@@ -348,7 +348,7 @@ check-abutment-flat-negative: $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_fast.spe
 build-1.0: synth gds views picture picture-routed
 build-1.1: views-eco1 picture-eco1
 build-2.0: views-g160 picture-g160 g160-ram-clock
-build-2.1: views-g160s picture-g160s g160s-ram-clock
+build-2.1: views-g160s picture-g160s g160s-ram-clock g160s-spare-report
 all: build-1.0 build-1.1 build-2.0 build-2.1
 
 SIGNOFF_CHECKS := check-floorplan check-xcheck check-xcheck-netlist check-scan check-clock-tree \

@@ -128,6 +128,16 @@ doc/layout_g160_spares.png: $(G160S_PD)/picture_routed.inputs
 	    $(OPENROAD) flow/picture_routed.tcl > $(G160S_PD)/picture_routed.log 2>&1 \
 	    || { tail -n 20 $(G160S_PD)/picture_routed.log; exit 1; }
 
+# Picture of the spare groups on the placed cells
+picture-g160s: doc/spares_g160s.png
+
+$(G160S_PD)/picture_spares.inputs: $(G160S_PD)/final.def flow/settings.tcl flow/g160_spares/picture_spares.tcl FORCE
+	$(inputs)
+doc/spares_g160s.png: $(G160S_PD)/picture_spares.inputs
+	PICTURE_DEF=$(G160S_PD)/final.def PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/g160_spares/picture_spares.tcl > $(G160S_PD)/picture_spares.log 2>&1 \
+	    || { tail -n 20 $(G160S_PD)/picture_spares.log; exit 1; }
+
 # Arrival at every RAM clock pin against its read registers, routed
 .PHONY: g160s-ram-clock
 g160s-ram-clock: $(G160S_PD)/reports/route_ram_clock.rpt
@@ -193,3 +203,18 @@ G160S_CI_SPARES := SPARES_NETLIST=$(G160S_PD)/final.v SPARES_GDS=$(G160S_PD)/fin
 ci-spares: $(G160S_PD)/final.gds $(G160_PD)/final.gds
 	$(MAKE) --no-print-directory check-spares $(G160S_CI_SPARES)
 	$(MAKE) --no-print-directory check-spares-negative $(G160S_CI_SPARES)
+
+# The grade's timing classes on the 2.1 views
+.PHONY: g160s-classes
+g160s-classes: views-g160s flow/g160/classes.tcl constraints/g160/func.sdc
+	@mkdir -p $(G160S)/classes
+	CLASS_NETLIST=$(G160S_VIEWS)/nembus_aoa.v CLASS_SPEF=$(G160S_VIEWS)/nembus_aoa_slow.spef \
+	    CLASS_SDC=constraints/g160/func.sdc CLASS_REPORT=$(G160S)/classes/classes.rpt \
+	    timeout 900 sta -no_splash -threads 4 -exit flow/g160/classes.tcl > $(G160S)/classes/classes.log 2>&1 \
+	    || { tail -n 20 $(G160S)/classes/classes.log; exit 1; }
+	@cat $(G160S)/classes/classes.rpt
+
+# The spare report on the routed 2.1 layout
+.PHONY: g160s-spare-report
+g160s-spare-report: $(G160S_PD)/final.def $(G160S_PD)/6_2_route.odb
+	$(MAKE) --no-print-directory spare-report
