@@ -31,8 +31,9 @@ SPARE_LEFS = --tech-lef $(SPARE_KIT_LEF)/sg13g2_tech.lef --lef $(SPARE_KIT_LEF)/
     $(foreach ram,$(SPARE_RAMS),--lef $(SPARE_RAM_LEF)/$(ram).lef)
 
 # The GDS is read with the layout viewer's Python.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_SPARES = timeout $(CHECK_TIMEOUT) python3 scripts/check_spares.py --plan $(SPARES_PLAN) $(SPARE_LEFS)
-CHECK_SPARES_GDS = timeout $(CHECK_TIMEOUT) $(PYTHON_EXE) scripts/check_spares.py --plan $(SPARES_PLAN) $(SPARE_LEFS)
+CHECK_SPARES_GDS = timeout $(CHECK_TIMEOUT) $(KLAYOUT_PYTHON) scripts/check_spares.py --plan $(SPARES_PLAN) $(SPARE_LEFS)
 
 .PHONY: check-spares check-spares-negative
 
@@ -65,7 +66,7 @@ check-spares-negative: scripts/check_spares.py tests/cases/spare_cases.py
 	rm -rf $(SPARE_CHECK_CASES)
 	mkdir -p $(SPARE_CHECK_CASES)
 	python3 tests/cases/spare_cases.py --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) --out $(SPARE_CHECK_CASES)
-	$(PYTHON_EXE) tests/cases/spare_cases.py --gds $(SPARES_GDS) --out $(SPARE_CHECK_CASES)
+	$(KLAYOUT_PYTHON) tests/cases/spare_cases.py --gds $(SPARES_GDS) --out $(SPARE_CHECK_CASES)
 	$(call spare_case,def,$(SPARE_CHECK_CASES)/spare_removed.def,spare_removed_def,FAIL missing spare_lane3_1_delay:)
 	$(call spare_case,def,$(SPARE_CHECK_CASES)/input_open.def,input_open_def,FAIL tie spare_lane3_1_nand20.A: open)
 	$(call spare_case,def,$(SPARE_CHECK_CASES)/spare_moved.def,spare_moved,FAIL place spare_lane3_1_oai21: at)
