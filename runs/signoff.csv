@@ -41,3 +41,17 @@ nembus_aoa_g160,setup_slack_ns,0.366296
 nembus_aoa_g160,synth_cells,29511
 nembus_aoa_g160,timed_endpoints,28753
 nembus_aoa_g160,wire_length_um,1.86633e+06
+nembus_aoa_g160_spares,bench_scan_cycles,16384
+nembus_aoa_g160_spares,cell_area_um2,553704
+nembus_aoa_g160_spares,core_area_um2,1.50207e+06
+nembus_aoa_g160_spares,die_area_um2,1.52116e+06
+nembus_aoa_g160_spares,excepted_endpoints,4214
+nembus_aoa_g160_spares,exceptions,12
+nembus_aoa_g160_spares,hold_slack_ns,0.069714
+nembus_aoa_g160_spares,max_delays_ns,24
+nembus_aoa_g160_spares,period_ns,6.25
+nembus_aoa_g160_spares,power_mw,53.9717
+nembus_aoa_g160_spares,setup_slack_ns,0.407725
+nembus_aoa_g160_spares,synth_cells,29511
+nembus_aoa_g160_spares,timed_endpoints,28861
+nembus_aoa_g160_spares,wire_length_um,1.88077e+06
