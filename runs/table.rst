@@ -171,3 +171,19 @@ RAMs without fill.
      - 10 tracks over planning capacity in 2.0, with free tracks
      - 0
      - 836,256 (2.0), 836,090 (1.1), 833,633 (1.0)
+   * - ``g160s-first``, release 2.1, the grade with the spare step
+     - GDS, whole sign-off (record row missing until the release run)
+     - 0 (worst +0.408, a RAM read)
+     - 0
+     - +0.070
+     - 3 tracks over planning capacity, with free tracks
+     - 0
+     - 846,105
+   * - ``release-2.1``, clean clone of cf51289
+     - release, SIGNOFF PASS for the four configurations, nothing open
+     - 0 (worst +0.408 in 2.1 and +0.366 in 2.0 at 6.25 ns, +0.717 in 1.1, +1.305 in 1.0)
+     - 0
+     - +0.070 (2.1), +0.065 (2.0), +0.067 (1.0, 1.1)
+     - 3 tracks over planning capacity in 2.1, with free tracks
+     - 0
+     - 846,105 (2.1), 836,256 (2.0), 836,090 (1.1), 833,633 (1.0)
