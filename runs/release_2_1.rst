@@ -22,9 +22,13 @@ extra DRC rules for blocks over 10,000 cells, which the ``make signoff`` run bef
 ran clean for all four. ``signoff lock`` passed before the first 2.1 commit, and the
 lock check of every sign-off run compared the locked limits again.
 
-CI (``.ci/run``, 29 steps) passed on a clean clone of the same commit in 11.7
-minutes, with an empty ``HOME``, and again on a clean clone of e2be8b0 (records only
-after cf51289) in 25.7 minutes while this run's sign-off shared the machine.
+CI (``.ci/run``, 29 steps) passed on a clean clone of the same commit in 11.7 minutes,
+with an empty ``HOME``. On the machine of the release run it passed on clean clones of
+e2be8b0 (records only after cf51289) in 25.7 minutes, beside the sign-off, and of
+b233992 (the release's records and README) in 26.6 minutes alone. That machine ran about twice as slow as
+the one of release 2.0 (whose release run took 20.8 minutes for three configurations,
+against 60.1 for four here), so CI stays near the 20 minutes that it is held to only
+on the faster one; it is listed as a miss on this machine.
 
 Releases 1.0, 1.1 and 2.0 unchanged
 -----------------------------------
