@@ -342,14 +342,15 @@ check-abutment-flat-negative: $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_fast.spe
 	    $(call check_failed,$(VIEW_CHECKS)/abutment_late_clock.log,FAIL abutment_flat: hold slack .* at the fast corner)
 
 # Every result and the whole sign-off
-# Release 1.0 alone, the first ECO on its database, the 160 MHz grade, and the
-# grade with spare cells
-.PHONY: all build-1.0 build-1.1 build-2.0 build-2.1 signoff signoff-checks
+# Release 1.0 alone, the first ECO on its database, the 160 MHz grade, the
+# grade with spare cells, and the metal-only ECO on it
+.PHONY: all build-1.0 build-1.1 build-2.0 build-2.1 build-2.2 signoff signoff-checks
 build-1.0: synth gds views picture picture-routed
 build-1.1: views-eco1 picture-eco1
 build-2.0: views-g160 picture-g160 g160-ram-clock
 build-2.1: views-g160s picture-g160s g160s-ram-clock g160s-spare-report
-all: build-1.0 build-1.1 build-2.0 build-2.1
+build-2.2: views-g160e2 picture-g160e2 g160e2-ram-clock
+all: build-1.0 build-1.1 build-2.0 build-2.1 build-2.2
 
 SIGNOFF_CHECKS := check-floorplan check-xcheck check-xcheck-netlist check-scan check-clock-tree \
     check-utilisation check-stream-pins check-views check-abutment check-abutment-flat check-lef-antenna \
@@ -374,15 +375,16 @@ signoff-checks: build-1.0
 # any one does.
 SIGNOFF_FLAGS ?= -j 8
 
-signoff: all signoff-checks checks-eco1 equivalence-eco1 signoff-checks-g160 signoff-checks-g160s
+signoff: all signoff-checks checks-eco1 equivalence-eco1 signoff-checks-g160 signoff-checks-g160s signoff-checks-g160e2
 	signoff run signoff/nembus_aoa.toml $(SIGNOFF_FLAGS); first=$$?; \
 	    signoff run signoff/nembus_aoa_eco1.toml $(SIGNOFF_FLAGS); second=$$?; \
 	    signoff run signoff/nembus_aoa_g160.toml $(SIGNOFF_FLAGS); third=$$?; \
 	    signoff run signoff/nembus_aoa_g160_spares.toml $(SIGNOFF_FLAGS); fourth=$$?; \
-	    test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0
+	    signoff run signoff/nembus_aoa_g160_eco2.toml $(SIGNOFF_FLAGS); fifth=$$?; \
+	    test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0 && test $$fifth -eq 0
 
 # Each release alone
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2
 signoff-1.0: signoff-checks
 	signoff run signoff/nembus_aoa.toml $(SIGNOFF_FLAGS)
 
@@ -395,6 +397,9 @@ signoff-2.0: signoff-checks-g160
 signoff-2.1: signoff-checks-g160s
 	signoff run signoff/nembus_aoa_g160_spares.toml $(SIGNOFF_FLAGS)
 
+signoff-2.2: signoff-checks-g160e2
+	signoff run signoff/nembus_aoa_g160_eco2.toml $(SIGNOFF_FLAGS)
+
 # The release bars, on what make signoff built
 .PHONY: release
 release:
@@ -403,11 +408,14 @@ release:
 	    signoff run signoff/nembus_aoa_g160.toml --release --out build/signoff/release_g160 -j 8; third=$$?; \
 	    signoff run signoff/nembus_aoa_g160_spares.toml --release --out build/signoff/release_g160_spares -j 8; \
 	    fourth=$$?; \
-	    test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0
+	    signoff run signoff/nembus_aoa_g160_eco2.toml --release --out build/signoff/release_g160_eco2 -j 8; \
+	    fifth=$$?; \
+	    test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0 && test $$fifth -eq 0
 
 include flow/eco1.mk
 include flow/g160.mk
 include flow/g160_spares.mk
+include flow/g160_eco2.mk
 include scripts/spare_report.mk
 include scripts/lockstep.mk
 include scripts/g160_checks.mk

@@ -4,7 +4,7 @@
 # hold Metal1 to Metal4 in the north-east keep-out.
 
 .PHONY: check-lef-compare check-lef-compare-negative
-LEF_COMPARE_CHECKS := build/checks/lef_compare
+LEF_COMPARE_CHECKS ?= build/checks/lef_compare
 LEF_BEFORE ?= build/views/nembus_aoa.lef
 LEF_AFTER ?= build/eco1/views/nembus_aoa.lef
 LEF_COMPARE = python3 scripts/compare_lef.py --macro nembus_aoa --keepout-um 120
