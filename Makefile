@@ -420,3 +420,6 @@ include scripts/spare_report.mk
 include scripts/lockstep.mk
 include scripts/g160_checks.mk
 include scripts/spares.mk
+include scripts/eco2_bench.mk
+include scripts/mask_list.mk
+include scripts/reset_lead.mk

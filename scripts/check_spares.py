@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Spare cells of release 2.1 against their plan, in a routed DEF, a flat netlist or a GDS."""
+"""Spare cells against the release 2.1 plan, the specification and a change's record, in a DEF, netlist or GDS."""
 
 import argparse
+import csv
 import os
 import re
 import sys
@@ -10,6 +11,7 @@ from collections import Counter, defaultdict
 SHOWN = 10
 TOP = "nembus_aoa"
 PLAN_FIELDS = "group,unit,registers,centre_x_um,centre_y_um,instance,kind,master,x_um,y_um,orient".split(",")
+RECORD_FIELDS = "instance,kind,master,role,pin,net".split(",")
 TIE_PINS = {"tiehi": "L_HI", "tielo": "L_LO"}
 FLOP = "flop"
 CLOCK_PORT = "clk"
@@ -23,6 +25,12 @@ GDS_METAL1 = (8, 0)
 
 # Buffers between port clk and a leaf, at most
 TREE_DEPTH = 64
+
+# The specification's table of the spare group
+SPEC_SECTION = ("Release 2.1", "-")
+SPEC_SUBSECTION = ("The spare group", "~")
+NUMBERS = {"one": 1, "two": 2, "three": 3, "four": 4, "five": 5, "six": 6, "seven": 7, "eight": 8,
+           "nine": 9, "ten": 10, "eleven": 11, "twelve": 12}
 
 
 class Failure(Exception):
@@ -114,6 +122,10 @@ def read_plan(path):
         if masters.setdefault(spare.kind, spare.master) != spare.master:
             raise Failure(f"plan: kind {spare.kind} has masters {masters[spare.kind]} and {spare.master}")
         groups[spare.group].append(spare)
+    return spares, groups, masters
+
+
+def check_composition(groups):
     composition = None
     for group, members in groups.items():
         first = members[0]
@@ -126,7 +138,160 @@ def read_plan(path):
             composition = kinds
         elif kinds != composition:
             raise Failure(f"plan: {group} holds other cells than {next(iter(groups))}")
-    return spares, groups, masters
+
+
+# Specification
+
+def number(word, where):
+    if word.isdigit():
+        return int(word)
+    if word.lower() not in NUMBERS:
+        raise Failure(f"{where}: {word!r} is not a number")
+    return NUMBERS[word.lower()]
+
+
+def section_lines(lines, title, underline, where):
+    """Lines of the section under a title with the given underline, up to the next title of that level or above."""
+    levels = {mark for mark in "=-~" if "=-~".index(mark) <= "=-~".index(underline)}
+
+    def heading(index):
+        if index + 1 >= len(lines) or not lines[index].strip():
+            return None
+        below = lines[index + 1].rstrip()
+        if below and len(set(below)) == 1 and below[0] in "=-~" and len(below) >= len(lines[index].rstrip()):
+            return below[0]
+        return None
+
+    starts = [i for i, line in enumerate(lines) if line.rstrip() == title and heading(i) == underline]
+    if len(starts) != 1:
+        raise Failure(f"{where}: {len(starts)} sections titled {title!r}")
+    end = next((i for i in range(starts[0] + 2, len(lines)) if heading(i) in levels), len(lines))
+    return lines[starts[0] + 2:end]
+
+
+def list_table(lines, where):
+    """Rows of the first list-table in lines, each a list of its cells' text."""
+    start = next((i for i, line in enumerate(lines) if line.strip() == ".. list-table::"), None)
+    if start is None:
+        raise Failure(f"{where}: no list-table")
+    rows = []
+    for line in lines[start + 1:]:
+        text = line.strip()
+        if not text or text.startswith(":"):
+            if rows and not text:
+                break
+            continue
+        if not line.startswith(" "):
+            break
+        if text.startswith("* - "):
+            rows.append([text[4:]])
+        elif text.startswith("- ") and rows:
+            rows[-1].append(text[2:])
+        elif rows:
+            rows[-1][-1] += " " + text
+        else:
+            raise Failure(f"{where}: cannot parse {text!r}")
+    return rows
+
+
+def read_specification(path):
+    """Kit cells of one spare group with their counts, and the stated numbers of groups and cells."""
+    lines = read_text(path, "specification").splitlines()
+    where = f"{path}, {SPEC_SECTION[0]}, {SPEC_SUBSECTION[0]}"
+    section = section_lines(lines, *SPEC_SECTION, path)
+    subsection = section_lines(section, *SPEC_SUBSECTION, f"{path}, {SPEC_SECTION[0]}")
+    rows = list_table(subsection, where)
+    if len(rows) < 2 or [cell.lower() for cell in rows[0][:2]] != ["cells", "kit cell"]:
+        raise Failure(f"{where}: the table does not begin with the columns cells and kit cell")
+    counts = Counter()
+    for row in rows[1:]:
+        if len(row) != len(rows[0]):
+            raise Failure(f"{where}: row {row[0]!r} has {len(row)} cells, the header {len(rows[0])}")
+        kit_cells = re.findall(r"``(sg13g2_\w+)``", row[1])
+        parts = row[0].split(" and ")
+        if not kit_cells or len(parts) != len(kit_cells):
+            raise Failure(f"{where}: cannot pair the counts of {row[0]!r} with the kit cells of {row[1]!r}")
+        for part, kit_cell in zip(parts, kit_cells):
+            if kit_cell in counts:
+                raise Failure(f"{where}: {kit_cell} is in two rows")
+            counts[kit_cell] = number(part.split()[0], where)
+    text = " ".join(line.strip() for line in subsection)
+    per_group = re.search(r"That is (\w+) cells", text)
+    total = re.search(r"The (\w+) groups are ([\d,]+) cells", text)
+    if not per_group or not total:
+        raise Failure(f"{where}: no stated number of cells per group or of groups")
+    per_group = number(per_group.group(1), where)
+    group_count = number(total.group(1), where)
+    cell_count = int(total.group(2).replace(",", ""))
+    if sum(counts.values()) != per_group or per_group * group_count != cell_count:
+        raise Failure(f"{where}: the table holds {sum(counts.values())} cells, the text {per_group} per group "
+                      f"and {cell_count} in {group_count} groups")
+    return counts, group_count
+
+
+def check_specification(report, groups, counts, group_count):
+    """Every group of the plan holds exactly the specification's kit cells, and there are as many groups."""
+    if len(groups) != group_count:
+        report.fail("spec", f"groups: the plan has {len(groups)}, the specification {group_count}")
+    for group, members in groups.items():
+        held = Counter(spare.master for spare in members)
+        for kit_cell in sorted(set(held) | set(counts)):
+            if held[kit_cell] != counts[kit_cell]:
+                report.fail("spec", f"{group}: {held[kit_cell]} {kit_cell}, the specification's group holds "
+                            f"{counts[kit_cell]}")
+
+
+# Record of the spares that a change uses
+
+class Used:
+    def __init__(self, kind, master, role):
+        self.kind = kind
+        self.master = master
+        self.role = role
+        self.pins = {}
+
+
+def read_record(path, spares, cells):
+    """Used spares by instance, each with the net of every signal pin."""
+    planned = {spare.instance: spare for spare in spares}
+    used = {}
+    header = None
+    for line_number, fields in enumerate(csv.reader(read_text(path, "record").splitlines()), 1):
+        where = f"{path} line {line_number}"
+        if not fields or not "".join(fields).strip() or fields[0].startswith("#"):
+            continue
+        fields = [field.strip() for field in fields]
+        if header is None:
+            if fields != RECORD_FIELDS:
+                raise Failure(f"{where}: header is not {','.join(RECORD_FIELDS)}")
+            header = fields
+            continue
+        if len(fields) != len(RECORD_FIELDS) or not all(fields):
+            raise Failure(f"{where}: expected {len(RECORD_FIELDS)} fields, none empty")
+        instance, kind, master, role, pin, net = fields
+        spare = planned.get(instance)
+        if spare is None:
+            raise Failure(f"{where}: {instance} is not a spare of the plan")
+        if (kind, master) != (spare.kind, spare.master):
+            raise Failure(f"{where}: {instance} is {kind} {master}, the plan has {spare.kind} {spare.master}")
+        if kind in TIE_PINS:
+            raise Failure(f"{where}: {instance} is a tie cell, which ties the rest of its group")
+        entry = used.setdefault(instance, Used(kind, master, role))
+        if entry.role != role:
+            raise Failure(f"{where}: {instance} has two roles")
+        if pin not in cells[master].signals("INPUT") + cells[master].signals("OUTPUT"):
+            raise Failure(f"{where}: {master} has no signal pin {pin}")
+        if pin in entry.pins:
+            raise Failure(f"{where}: {instance}.{pin} is listed twice")
+        entry.pins[pin] = net
+    if header is None or not used:
+        raise Failure(f"record {path} holds no spares")
+    for instance, entry in used.items():
+        cell = cells[entry.master]
+        missing = sorted(set(cell.signals("INPUT") + cell.signals("OUTPUT")) - set(entry.pins))
+        if missing:
+            raise Failure(f"record {path}: {instance} lacks the pins {', '.join(missing)}")
+    return used
 
 
 # Cell and technology LEF
@@ -284,6 +449,10 @@ def inside(point, rect):
     return rect[0] <= point[0] <= rect[2] and rect[1] <= point[1] <= rect[3]
 
 
+def overlapping(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
 # Connectivity
 
 class Design:
@@ -301,6 +470,11 @@ class Design:
         self.net_rules = {}
         self.units = None
         self.ports_on = None
+        self.aliases = {}
+
+    def canonical(self, net):
+        """The name under which the view holds a net that may be joined to others by assigns."""
+        return self.aliases.get(net, net)
 
     def connect(self, instance, pin, net):
         self.pins[instance][pin] = net
@@ -736,6 +910,7 @@ def read_netlist(path):
 
     for left, right in assigns:
         parent[find(left)] = find(right)
+    design.aliases = {bit: find(bit) for bit in parent}
     for port, direction in directions.items():
         bits = widths[port]
         names = [port] if bits is None else [f"{port}[{index}]" for index in range(min(bits), max(bits) + 1)]
@@ -759,13 +934,15 @@ def read_netlist(path):
 # Checks on connectivity
 
 class Checker:
-    def __init__(self, design, cells, spares, groups, report):
+    def __init__(self, design, cells, spares, groups, report, used=None):
         self.design = design
         self.cells = cells
         self.spares = spares
         self.groups = groups
         self.report = report
+        self.used = used or {}
         self.planned = {spare.instance: spare for spare in spares}
+        self.found = set()
 
     def cell(self, instance):
         return self.cells.get(self.design.masters.get(instance))
@@ -802,6 +979,7 @@ class Checker:
                 self.report.fail("master", f"{spare.instance}: {master}, the plan has {spare.master}")
             else:
                 present[spare.kind] += 1
+                self.found.add(spare.instance)
         extra = sorted(name for name in self.design.masters if name.startswith("spare_") and name not in self.planned)
         for name in extra:
             self.report.fail("extra", f"{name}: a spare that the plan does not hold")
@@ -851,6 +1029,42 @@ class Checker:
             if others:
                 self.report.fail("open", f"{spare.instance}.{pin}: drives {net} with {len(others)} pins, such as {others[0]}")
         return tied
+
+    # A used spare: every pin on the record's net, each input driven by one other pin and
+    # each output the only driver of a net that reaches at least one other pin
+    def used_spare(self, spare):
+        record = self.used[spare.instance]
+        direction = self.cells[spare.master].pins
+        notes = []
+        for pin, net in record.pins.items():
+            name = f"{spare.instance}.{pin}"
+            actual = self.net_of(spare.instance, pin)
+            if actual is None:
+                self.report.fail("used", f"{name}: open, the record has {net}")
+                continue
+            if actual != self.design.canonical(net):
+                self.report.fail("used", f"{name}: on {actual}, the record has {net}")
+                continue
+            drivers = self.drivers(actual)
+            others = [f"{i}.{p}" for i, p in self.design.net_pins.get(actual, []) if (i, p) != (spare.instance, pin)]
+            others += [f"port {port}" for port in self.design.net_ports(actual)]
+            if direction[pin][0] == "OUTPUT":
+                if drivers != [(spare.instance, pin)]:
+                    sources = [f"{i}.{p}" for i, p in drivers if (i, p) != (spare.instance, pin)]
+                    self.report.fail("used", f"{name}: {net} has {len(drivers)} drivers, such as {sources[0]}")
+                elif not others:
+                    self.report.fail("used", f"{name}: {net} reaches no other pin")
+                else:
+                    plural = "s" if len(others) > 1 else ""
+                    notes.append(f"{pin} on {net} to {len(others)} pin{plural}, such as {others[0]}")
+            elif len(drivers) != 1 or drivers[0][0] == spare.instance:
+                sources = [f"{i}.{p}" for i, p in drivers] or ["none"]
+                self.report.fail("used", f"{name}: {net} has {len(drivers)} drivers ({', '.join(sources[:3])}), "
+                                 "expected one other than the spare")
+            else:
+                notes.append(f"{pin} on {net} from {'.'.join(drivers[0])}")
+        self.report.info(f"used {spare.instance} {spare.master} ({record.role}): "
+                         + (", ".join(notes) if notes else "no pin as the record gives it"))
 
     # Clock-tree leaf: a net driven by one buffer whose input reaches port clk through buffers
     # alone, that drives no further buffer and clocks at least one register that is not a spare.
@@ -994,19 +1208,25 @@ class Checker:
             tied = 0
             notes = []
             found = 0
+            used = 0
             for spare in members:
                 if self.design.masters.get(spare.instance) != spare.master:
                     continue
                 found += 1
-                if spare.kind == FLOP:
+                if spare.instance in self.used:
+                    used += 1
+                    self.used_spare(spare)
+                elif spare.kind == FLOP:
                     notes += self.flop(spare, ties, enables, positions)
                 elif spare.kind not in TIE_PINS:
                     tied += self.combinational(spare, ties)
             if extra_group_check:
                 notes += extra_group_check(group, members, ties)
+            if used:
+                notes.insert(0, f"{used} used")
             report.info(f"group {group} {members[0].unit}: {found}/{len(members)} cells, {tied} inputs tied"
                         + "".join(f", {note}" for note in notes))
-        return present
+        return present, self.found
 
 
 # DEF only: places and Metal1 of the tie nets
@@ -1095,10 +1315,59 @@ class DefChecker(Checker):
             notes.append(f"{kind} {vias} Via1")
         return notes
 
+    # A change reaches a used spare's pin from Metal2, through a Via1 on the pin whose Metal1
+    # plate stays inside the cell. No Metal1 wire or patch of the pin's net may run into the
+    # cell, since a metal-only change keeps Metal1.
+    def used_metal1(self):
+        counted = Counter()
+        for instance, record in sorted(self.used.items()):
+            spare = self.planned[instance]
+            if self.design.masters.get(instance) != spare.master or instance not in self.design.places:
+                continue
+            box = self.box_of(instance)
+            _, x, y, orient = self.design.places[instance]
+            cell = self.cell(instance)
+            size = tuple(round(v * self.design.units) for v in cell.size)
+            for pin, net in sorted(record.pins.items()):
+                counted["pins"] += 1
+                if self.net_of(instance, pin) != net:
+                    continue
+                tokens = self.design.routing.get(net)
+                if not tokens or "ROUTED" not in tokens and "FIXED" not in tokens:
+                    self.report.fail("metal1", f"{net}: not routed, the record puts {instance}.{pin} on it")
+                    continue
+                for at, token in enumerate(tokens[:-1]):
+                    if token == "+" and tokens[at + 1] == "NONDEFAULTRULE":
+                        self.design.net_rules[net] = tokens[at + 2]
+                shapes = routing_shapes(self.design.source, net, tokens, self.width_of(net), self.via_shapes,
+                                        self.widths)
+                pin_shapes = [place_rect(tuple(round(v * self.design.units) for v in rect), x, y, orient, size)
+                              for rect in cell.shapes.get(pin, [])]
+                on_pin = 0
+                for layer, rect, what in shapes:
+                    if layer != "Metal1" or not overlapping(rect, box):
+                        continue
+                    if not what.startswith("via"):
+                        self.report.fail("metal1", f"{net}: Metal1 {what} at ({rect[0]} {rect[1]}) "
+                                         f"({rect[2]} {rect[3]}) runs into the used spare {instance}")
+                        continue
+                    counted["plates"] += 1
+                    centre = ((rect[0] + rect[2]) // 2, (rect[1] + rect[3]) // 2)
+                    if any(inside(centre, shape) for shape in pin_shapes):
+                        on_pin += 1
+                    if uncovered(rect, [box]):
+                        self.report.fail("metal1", f"{net}: Metal1 of {what} at ({centre[0]} {centre[1]}) reaches "
+                                         f"out of the used spare {instance}")
+                if not on_pin:
+                    self.report.fail("used", f"{instance}.{pin}: no Via1 of {net} on the pin")
+                else:
+                    counted["on pin"] += 1
+        return counted
+
 
 # GDS
 
-def check_gds(path, spares, groups, cells, report):
+def check_gds(path, spares, groups, cells, report, used=None):
     try:
         import klayout.db as db
     except ImportError as error:
@@ -1146,6 +1415,7 @@ def check_gds(path, spares, groups, cells, report):
 
     planned = {spare.instance for spare in spares}
     present = Counter()
+    found = set()
     for spare in spares:
         key = (spare.master, str(expected(spare)))
         labels = references.get(key, [])
@@ -1159,6 +1429,7 @@ def check_gds(path, spares, groups, cells, report):
             report.fail("place", f"{spare.instance}: the reference there is named {wrong[0]}")
             continue
         present[spare.kind] += 1
+        found.add(spare.instance)
     for label in sorted(set(named) - planned):
         if label.startswith("spare_"):
             report.fail("extra", f"{label}: a spare that the plan does not hold")
@@ -1180,7 +1451,7 @@ def check_gds(path, spares, groups, cells, report):
         for shape in top.shapes(index).each():
             label = shape.property(1)
             if label is not None and not shape.is_text():
-                shapes_by_net[str(label)].append((layers[index], shape.bbox(), shape.polygon))
+                shapes_by_net[str(label).replace("\\", "")].append((layers[index], shape.bbox(), shape.polygon))
     checked_shapes = 0
     checked_vias = 0
     via_plates = {}
@@ -1195,6 +1466,24 @@ def check_gds(path, spares, groups, cells, report):
             via_plates[index] = found
         return {layer: [box.transformed(instance.trans) for box in boxes]
                 for layer, boxes in via_plates[index].items()}
+
+    def join(joined, vias):
+        """The vias joined to the shapes, directly or through other vias."""
+        attached = []
+        remaining = list(vias)
+        changed = True
+        while changed:
+            changed = False
+            for plates in list(remaining):
+                if any(layer in plates and any(box.overlaps(plate) for plate in plates[layer])
+                       for layer, box in joined):
+                    attached.append(plates)
+                    remaining.remove(plates)
+                    joined += [(layer, plate) for layer, items in plates.items() for plate in items]
+                    changed = True
+        return attached
+
+    tie_plates = defaultdict(list)
 
     for group, members in groups.items():
         boxes = []
@@ -1213,19 +1502,7 @@ def check_gds(path, spares, groups, cells, report):
                 area += box
             vias = [plates_of(instance) for instance in top.each_overlapping_inst(area.enlarged(units, units))
                     if instance.cell.name.startswith("VIA_")]
-            joined = [(layer, box) for layer, box, _ in named_shapes]
-            attached = []
-            remaining = list(vias)
-            changed = True
-            while changed:
-                changed = False
-                for plates in list(remaining):
-                    if any(layer in plates and any(box.overlaps(plate) for plate in plates[layer])
-                           for layer, box in joined):
-                        attached.append(plates)
-                        remaining.remove(plates)
-                        joined += [(layer, plate) for layer, items in plates.items() for plate in items]
-                        changed = True
+            attached = join([(layer, box) for layer, box, _ in named_shapes], vias)
             for layer, box, polygon in named_shapes:
                 if layer == GDS_METAL1:
                     checked_shapes += 1
@@ -1234,6 +1511,7 @@ def check_gds(path, spares, groups, cells, report):
             for plates in attached:
                 for plate in plates.get(GDS_METAL1, []):
                     checked_vias += 1
+                    tie_plates[group].append((net, plate))
                     if not (db.Region(plate) - outlines).is_empty():
                         report.fail("metal1", f"{net}: Metal1 of a via at {plate.center()} is outside the group's cells")
     report.info(f"metal1 gds: {checked_shapes} named Metal1 shapes and {checked_vias} via plates of the tie nets, "
@@ -1241,9 +1519,59 @@ def check_gds(path, spares, groups, cells, report):
     report.info("metal1 gds: tie nets found by the net names of top-cell shapes and the vias joined to them; "
                 "a via stack joined to no named shape is not seen")
     for group, members in groups.items():
-        found = sum(1 for spare in members if references.get((spare.master, str(expected(spare)))))
-        report.info(f"group {group} {members[0].unit}: {found}/{len(members)} references")
-    return present
+        count = sum(1 for spare in members if references.get((spare.master, str(expected(spare)))))
+        report.info(f"group {group} {members[0].unit}: {count}/{len(members)} references")
+
+    # Used spares
+    # Each used pin is reached through a via joined to its net's named shapes, with the via's
+    # Metal1 plate on the pin and inside the cell, and no via of its group's tie nets lands on
+    # it. The record's nets may not run on Metal1 into a used spare.
+    by_name = {spare.instance: spare for spare in spares}
+    pins_on = 0
+    for instance, record in sorted((used or {}).items()):
+        spare = by_name[instance]
+        if instance not in found:
+            continue
+        place = expected(spare)
+        width, height = (round(v * units) for v in cells[spare.master].size)
+        box = place * db.Box(0, 0, width, height)
+        area = box.enlarged(units, units)
+        vias = [plates_of(reference) for reference in top.each_overlapping_inst(area)
+                if reference.cell.name.startswith("VIA_")]
+        for pin, net in sorted(record.pins.items()):
+            name = f"{spare.instance}.{pin}"
+            named_shapes = shapes_by_net.get(net, [])
+            if not named_shapes:
+                report.fail("used", f"{name}: no shapes of {net} in the GDS")
+                continue
+            pin_boxes = [place * db.Box(*(round(v * units) for v in rect))
+                         for rect in cells[spare.master].shapes.get(pin, [])]
+            attached = join([(layer, shape) for layer, shape, _ in named_shapes if shape.overlaps(area)], vias)
+            on_pin = 0
+            for plates in attached:
+                for plate in plates.get(GDS_METAL1, []):
+                    if not plate.overlaps(box):
+                        continue
+                    if any(pin_box.contains(plate.center()) for pin_box in pin_boxes):
+                        on_pin += 1
+                    if not (db.Region(plate) - db.Region(box)).is_empty():
+                        report.fail("metal1", f"{net}: Metal1 of a via at {plate.center()} reaches out of the used "
+                                    f"spare {spare.instance}")
+            for layer, shape, _ in named_shapes:
+                if layer == GDS_METAL1 and shape.overlaps(box):
+                    report.fail("metal1", f"{net}: Metal1 shape {shape} runs into the used spare {spare.instance}")
+            if not on_pin:
+                report.fail("used", f"{name}: no via of {net} on the pin")
+            else:
+                pins_on += 1
+            for tie_net, plate in tie_plates[spare.group]:
+                if tie_net != net and any(pin_box.contains(plate.center()) for pin_box in pin_boxes):
+                    report.fail("used", f"{name}: a via of the tie net {tie_net} lands on the pin")
+    if used:
+        pins = sum(len(record.pins) for record in used.values())
+        report.info(f"used gds: {pins_on} of {pins} pins of the used spares reached through a via of the record's "
+                    "net on the pin, with no Metal1 of those nets running into the cells")
+    return present, found
 
 
 # Report and main
@@ -1255,6 +1583,19 @@ def summary(report, present, spares, masters):
         report.info(line)
         if present[kind] != planned[kind]:
             report.fail("count", line)
+
+
+def used_summary(report, found, spares, used):
+    """Counts of the used spares and of the untouched ones, which are all the others."""
+    used_found = sum(1 for instance in used if instance in found)
+    untouched = len(found) - used_found
+    expected = len(spares) - len(used)
+    report.info(f"used: {used_found} of the record's {len(used)} spares in the view")
+    report.info(f"untouched: {untouched} spares in the view, expected {expected} "
+                f"({len(spares)} less {len(used)} used)")
+    if untouched != expected:
+        report.fail("count", f"untouched: {untouched} spares in the view, expected {expected}")
+    return untouched
 
 
 def default_lef(name):
@@ -1273,6 +1614,11 @@ def main():
                            help="cell and RAM LEFs (default: the kit's standard cells only, so that a RAM pin "
                                 "on a traced net fails)")
     arguments.add_argument("--tech-lef", help="technology LEF for vias and widths (default: the kit's)")
+    checkout = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    arguments.add_argument("--spec", default=os.path.join(checkout, "doc", "spec.rst"),
+                           help="specification with the table of the spare group (default: the checkout's)")
+    arguments.add_argument("--used", metavar="RECORD",
+                           help="record of the spares that a change uses (instance,kind,master,role,pin,net)")
     options = arguments.parse_args()
     view_file = options.def_file or options.netlist or options.gds
     report = Report()
@@ -1284,6 +1630,18 @@ def main():
             raise Failure("FLOW_HOME is not set and no LEF is given")
         spares, groups, masters = read_plan(options.plan)
         report.info(f"plan: {len(spares)} spares in {len(groups)} groups, {len(masters)} kinds")
+
+        # The plan against the specification's group, before its own groups are compared
+        counts, group_count = read_specification(options.spec)
+        report.info(f"specification: {group_count} groups of {sum(counts.values())} cells, "
+                    f"{len(counts)} kit cells, from {SPEC_SECTION[0]}, {SPEC_SUBSECTION[0]}")
+        check_specification(report, groups, counts, group_count)
+        if report.failures["spec"]:
+            count = report.failures["spec"]
+            raise Failure(f"plan {options.plan}: {count} difference{'s' if count > 1 else ''} from the "
+                          "specification's spare group")
+        check_composition(groups)
+
         cells = {}
         vias = {}
         widths = {}
@@ -1293,23 +1651,34 @@ def main():
         missing = sorted(set(masters.values()) - set(cells))
         if missing:
             raise Failure(f"the cell LEFs lack {', '.join(missing)}")
+        used = read_record(options.used, spares, cells) if options.used else {}
+        if used:
+            pins = sum(len(record.pins) for record in used.values())
+            report.info(f"record: {len(used)} used spares with {pins} pins in {options.used}")
 
         if options.gds:
-            present = check_gds(options.gds, spares, groups, cells, report)
+            present, found = check_gds(options.gds, spares, groups, cells, report, used)
         elif options.def_file:
             wanted = {(spare.instance, TIE_PINS[spare.kind]) for spare in spares if spare.kind in TIE_PINS}
+            wanted |= {(instance, pin) for instance, record in used.items() for pin in record.pins}
             design = read_def(options.def_file, wanted)
-            checker = DefChecker(design, cells, spares, groups, report, vias=vias, widths=widths)
-            present = checker.run(checker.tie_metal1)
+            checker = DefChecker(design, cells, spares, groups, report, used, vias=vias, widths=widths)
+            present, found = checker.run(checker.tie_metal1)
             checker.places()
             counted = checker.metal1
             report.info(f"metal1 def: {counted['tie nets']} tie nets routed, {counted['via']} Via1, "
                         f"{counted['wire']} Metal1 wires and {counted['patch']} Metal1 patches, "
                         "each held to the outlines of the net's cells")
+            if used:
+                counted = checker.used_metal1()
+                report.info(f"used def: {counted['on pin']} of {counted['pins']} pins of the used spares reached "
+                            f"through a Via1 of the record's net on the pin, {counted['plates']} Via1 plates "
+                            "held to the cells' outlines, Metal1 wires and patches of those nets held out of the cells")
         else:
             design = read_netlist(options.netlist)
-            present = Checker(design, cells, spares, groups, report).run()
+            present, found = Checker(design, cells, spares, groups, report, used).run()
         summary(report, present, spares, masters)
+        untouched = used_summary(report, found, spares, used) if used else None
     except Failure as error:
         print(f"FAIL spares: {error}")
         return 1
@@ -1320,7 +1689,11 @@ def main():
         counts = ", ".join(f"{check} {count}" for check, count in sorted(report.failures.items()))
         print(f"FAIL spares: {total} failure{'s' if total > 1 else ''} ({counts}) in {view_file}")
         return 1
-    print(f"PASS spares: {len(spares)} spares in {len(groups)} groups as planned in {view_file}")
+    if used:
+        print(f"PASS spares: {len(spares)} spares in {len(groups)} groups as planned, {len(used)} used as "
+              f"{options.used} gives them and {untouched} untouched, in {view_file}")
+    else:
+        print(f"PASS spares: {len(spares)} spares in {len(groups)} groups as planned in {view_file}")
     return 0
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bad copies of the release 2.1 routed DEF, netlist and GDS for the spare check."""
+"""Bad copies of the spare plan, release 2.1 and 2.2 layouts and views, and 2.2's record for the spare check."""
 
 import argparse
 import os
@@ -14,6 +14,16 @@ LOADED = (f"{GROUP}_buf", "X", f"{GROUP}_low")
 UNCLOCKED = f"{GROUP}_flop"
 METAL1_NET = f"{GROUP}_low"
 SITE = 480
+
+# Plan
+PLAN_DROPPED = f"{GROUP}_xor2"
+PLAN_COPIED = (f"{GROUP}_nand21", f"{GROUP}_nand22")
+
+# Release 2.2, whose change uses spare_pilot_loop_0_and2 and passes over spare_pilot_loop_2_delay
+TIED_BACK = ("spare_pilot_loop_0_and2", "A", "spare_pilot_loop_0_high")
+UNUSED_LOADED = ("spare_pilot_loop_0_nand20", "Y", "eco2_b_men")
+PASSED_OVER = ("spare_pilot_loop_0_delay", "spare_pilot_loop_2_delay")
+ABSENT = ("spare_pilot_loop_0_and2", "spare_pilot_loop_4_and2")
 
 
 def fail(text):
@@ -118,6 +128,62 @@ def def_cases(path, out):
     write(os.path.join(out, "metal1_outside.def"), output)
 
 
+def add_pin(lines, net, instance, pin):
+    """Lines with instance.pin put first on a net."""
+    output = list(lines)
+    first = net_lines(lines, net)[0]
+    output[first] = lines[first].replace(f"- {net} ", f"- {net} ( {instance} {pin} ) ", 1)
+    return output
+
+
+def plan_cases(path, out):
+    with open(path) as handle:
+        lines = handle.readlines()
+
+    # One group without its XOR
+    dropped = [line for line in lines if line.split(",")[5:6] == [PLAN_DROPPED]]
+    if len(dropped) != 1:
+        fail(f"{len(dropped)} plan lines of {PLAN_DROPPED}")
+    write(os.path.join(out, "plan_missing_type.csv"), [line for line in lines if line not in dropped])
+
+    # One group with a third NAND, a site east of the second
+    source, copy = PLAN_COPIED
+    found = [line for line in lines if line.split(",")[5:6] == [source]]
+    if len(found) != 1 or any(line.split(",")[5:6] == [copy] for line in lines):
+        fail(f"cannot copy {source} to {copy}")
+    fields = found[0].rstrip("\n").split(",")
+    fields[5] = copy
+    fields[8] = f"{float(fields[8]) + SITE / 1000:.2f}"
+    write(os.path.join(out, "plan_extra_cell.csv"), lines + [",".join(fields) + "\n"])
+
+
+def eco_def_cases(path, out):
+    with open(path) as handle:
+        lines = handle.readlines()
+
+    # A used spare's input back on its group's tie net
+    instance, pin, net = TIED_BACK
+    write(os.path.join(out, "used_on_tie.def"), add_pin(without_pin(lines, instance, pin), net, instance, pin))
+
+    # An unused spare's output on the net of a used one
+    instance, pin, net = UNUSED_LOADED
+    if any(f"( {instance} {pin} )" in line for line in lines):
+        fail(f"{instance}.{pin} is already connected")
+    write(os.path.join(out, "unused_loaded.def"), add_pin(lines, net, instance, pin))
+
+
+def record_cases(path, out):
+    with open(path) as handle:
+        lines = handle.readlines()
+
+    # The record also names a spare that the change passed over, and one that no plan holds
+    for name, (source, copy) in (("record_untouched.csv", PASSED_OVER), ("record_absent.csv", ABSENT)):
+        copied = [line.replace(source, copy, 1) for line in lines if line.startswith(source + ",")]
+        if not copied:
+            fail(f"no record lines of {source}")
+        write(os.path.join(out, name), lines + copied)
+
+
 def netlist_cases(path, out):
     with open(path) as handle:
         lines = handle.readlines()
@@ -188,10 +254,14 @@ def main():
     arguments.add_argument("--def", dest="def_file")
     arguments.add_argument("--netlist")
     arguments.add_argument("--gds")
+    arguments.add_argument("--plan")
+    arguments.add_argument("--eco-def", help="routed DEF of a change that uses spares")
+    arguments.add_argument("--record", help="record of the spares that the change uses")
     arguments.add_argument("--out", required=True)
     options = arguments.parse_args()
-    if not (options.def_file or options.netlist or options.gds):
-        fail("give --def, --netlist or --gds")
+    inputs = (options.def_file, options.netlist, options.gds, options.plan, options.eco_def, options.record)
+    if not any(inputs):
+        fail("give --def, --netlist, --gds, --plan, --eco-def or --record")
     os.makedirs(options.out, exist_ok=True)
     if options.def_file:
         def_cases(options.def_file, options.out)
@@ -199,6 +269,12 @@ def main():
         netlist_cases(options.netlist, options.out)
     if options.gds:
         gds_cases(options.gds, options.out)
+    if options.plan:
+        plan_cases(options.plan, options.out)
+    if options.eco_def:
+        eco_def_cases(options.eco_def, options.out)
+    if options.record:
+        record_cases(options.record, options.out)
 
 
 if __name__ == "__main__":
