@@ -99,16 +99,18 @@ early: $(PD)/4_place.odb
 
 # Continuous integration
 # The function checks of every release, the lockstep check of the grade's RTL,
-# and for release 1.0, the grade and release 2.1 the flow through placement,
-# equivalence of the placed netlist, the early constraint check and the
-# floorplan check, then the spare check on the routed 2.1 layout (2.0's routed
-# layout as its bad input) and the own checks with their bad inputs. Each step
-# stops the run when it fails.
-CI_STEPS := ci-function ci-eco1 ci-g160 check-lockstep-rtl check-lockstep-negative place ci-equivalence early \
-    check-floorplan check-floorplan-fails g160-place ci-equivalence-g160 early-g160 check-floorplan-g160 \
-    g160s-place ci-equivalence-g160s early-g160s check-floorplan-g160s ci-spares \
-    check-xcheck check-xcheck-negative check-lanes check-lanes-negative check-scan check-scan-negative \
-    check-utilisation check-utilisation-negative check-stream-pins check-stream-pins-negative
+# and for releases 1.0 and 2.1 the flow through placement, equivalence of the
+# placed netlist, the early constraint check and the floorplan check. Release
+# 2.1 runs release 2.0's stage scripts, so 2.0's own pass through placement is
+# left to make signoff. Then the spare check on the routed 2.1 layout (1.0's
+# placed layout as the one without spares), the 2.2 ECO on it with its mask
+# list, and the own checks with their bad inputs. Each step stops the run when
+# it fails.
+CI_STEPS := ci-function ci-eco1 ci-g160 ci-g160e2 check-lockstep-rtl check-lockstep-negative place ci-equivalence \
+    early check-floorplan check-floorplan-fails g160s-place ci-equivalence-g160s early-g160s check-floorplan-g160s \
+    ci-spares g160e2-gds ci-mask-list check-xcheck check-xcheck-negative check-lanes check-lanes-negative \
+    check-scan check-scan-negative check-utilisation check-utilisation-negative check-stream-pins \
+    check-stream-pins-negative
 
 .PHONY: ci ci-function ci-eco1 ci-equivalence
 ci:

@@ -193,14 +193,14 @@ ci-equivalence-g160s: $(G160S_PD)/4_place.odb scripts/strip_spares.py
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(G160S)/equivalence_place_netlist/nembus_aoa.v \
 	    EQ_DIR=$(G160S)/equivalence_place $(G160_SYNTH_VARS)
 
-# The spare check in CI, on the routed 2.1 database's netlist and GDS, with
-# release 2.0's routed database as the layout without spares
+# The spare check in CI, on the routed 2.1 database's netlist and GDS. CI does
+# not route release 2.0, so release 1.0's placed DEF and netlist stand for the
+# layout without spares, and the GDS without spares is left to make signoff.
 G160S_CI_SPARES := SPARES_NETLIST=$(G160S_PD)/final.v SPARES_GDS=$(G160S_PD)/final.gds \
-    SPARES_RELEASE_DEF=$(G160_PD)/final.def SPARES_RELEASE_NETLIST=$(G160_PD)/final.v \
-    SPARES_RELEASE_GDS=$(G160_PD)/final.gds
+    SPARES_RELEASE_DEF=$(PD)/4_place.def SPARES_RELEASE_NETLIST=$(PD)/4_place.v SPARES_RELEASE_GDS=
 
 .PHONY: ci-spares
-ci-spares: $(G160S_PD)/final.gds $(G160_PD)/final.gds
+ci-spares: $(G160S_PD)/final.gds $(PD)/4_place.odb
 	$(MAKE) --no-print-directory check-spares $(G160S_CI_SPARES)
 	$(MAKE) --no-print-directory check-spares-negative $(G160S_CI_SPARES)
 
