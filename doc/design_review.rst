@@ -349,3 +349,72 @@ release 2.0 as signed off and the kit's cell Liberty files.
      - minor
      - Filler only, as in 2.0.
      - DRC in sign-off
+
+Release 2.2
+-----------
+
+Release 2.2 gates the delay line's read enable with the reset in the metal layers of
+release 2.1 (nembus-aoa specification, section Release 2.2). Its plan was reviewed
+against release 2.1 as signed off and the kit's RAM Liberty files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 32 25
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - Q1
+     - The gate closes the fault only at RTL. The reset asserts asynchronously and
+       ``B_MEN`` is sampled from 0.46 ns before the edge, while ``B_ADDR`` must hold
+       to 0.85 ns after it (slow). The AND and the clear arcs of the address's
+       registers change their outputs within about 0.4 ns of each other, so a reset
+       about 0.6 ns before an edge with a_addr = 254 still puts both ports on row
+       254. About 0.9 to 1.3 ns of the 6.25 ns cycle would stay exposed, and
+       zero-delay simulation cannot show it.
+     - serious
+     - The enable must reach ``B_MEN`` ahead of the first change at ``B_ADDR`` by
+       the enable's setup plus the address's hold, 1.31 ns slow and 0.55 ns fast.
+       The reset branches to ``write_address`` and to the active ``DELAY`` copy each
+       pass two spare delay cells, and the AND takes the reset ahead of them.
+     - reset lead check at both corners on the 2.2 views, with 2.1's views as the
+       bad input; recovery and removal of the delayed branches in the ECO timing
+       check and in sign-off timing
+   * - Q2
+     - The equivalence step of the views strips every instance named as a spare
+       (576 expected). A used spare keeps its name, so the used AND would be
+       stripped too and leave ``B_MEN`` undriven.
+     - serious
+     - The ECO writes a record of the used spares. The strip step keeps them and
+       expects 576 less their number, 571.
+     - equivalence of the 2.2 views with the used spares kept
+   * - Q3
+     - The plan held the outside of the 1.0 layout and the cells, tree and layers of
+       the 2.1 layout, which needs two start layouts, while the sign-off
+       configuration takes one ``[frozen]`` table with one start.
+     - moderate
+     - One ``[frozen]`` table from the 2.1 routed DEF. 2.1's own sign-off holds its
+       outside equal to 1.0's.
+     - frozen check in the 2.2 sign-off
+   * - Q4
+     - Every Via1 carries a Metal1 pad. A Via1 that is added or removed with its pad
+       outside the pin changes Metal1, and a comparison shape by shape reports
+       Metal1 for every via change.
+     - moderate
+     - Layers are compared by XOR after flattening and merging. A pin that only
+       changes net keeps its Via1 and is joined from Metal2, and every Via1 that the
+       ECO adds or removes is printed with whether its pad lies inside the pin.
+     - mask list of 2.2 against 2.1, with bad layouts that change Metal1 and
+       Metal5; the ECO stage's Via1 report
+   * - Q5
+     - An asynchronous clear on ``ram_enable`` (a spare flop, or its own reset pin
+       moved from its tie) would let ``A_MEN`` and ``A_WEN`` fall within their hold
+       after the edge and cut the write of a_addr short, against the rule that a
+       reset never cuts a write short.
+     - minor
+     - Only the read enable is gated. The write enable keeps its register, and the
+       asynchronous forms are recorded as considered and not taken.
+     - lockstep of the 2.2 hand-off netlist; the bench's ``reset`` and ``groups``
+       runs over 128 seeds on the 2.2 RTL; specification section Release 2.2

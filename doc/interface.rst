@@ -461,6 +461,15 @@ the pass-through registers have no reset. Memory contents survive a reset, but n
 accumulates after it until a scan-start packet. The registers that drive the memories'
 enables clear at a clock edge, so a reset never cuts a write short.
 
+The delay line's read port is the exception from release 2.2 on. Its memory enable
+falls as soon as ``rst_n`` asserts, ahead of the read address, which the reset moves
+to row 254 (write address 0 less the reset delay of 2). At the first edge in reset
+the write port completes its write and the read port is off. Releases 1.0 to 2.1 keep
+the read port enabled up to that edge, so if the write port holds row 254 at that
+moment, about one reset in 256, both ports address row 254 and the read is
+undefined. No result depends on it, because the read register holds zero until the
+line has been written again.
+
 Where requests meet
 -------------------
 
@@ -489,3 +498,6 @@ Where requests meet
      - integration dropped, overrun count up, same bank reused
    * - BIST write and read on one row in one cycle
      - the read returns the new data
+   * - reset with the delay line's write port on row 254
+     - from release 2.2, the write completes and the read port is off; in 1.0 to 2.1
+       both ports address row 254 and the read is undefined

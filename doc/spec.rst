@@ -1105,3 +1105,157 @@ step (``flow/g160_spares/spares.tcl``, with ``flow/g160_spares/settings.tcl``) a
 global placement. The sign-off configuration is ``signoff/nembus_aoa_g160_spares.toml``
 and the views are in ``build/g160_spares/views``. No file of release 2.1 is an input
 of a 1.0, 1.1 or 2.0 stage.
+
+Release 2.2
+-----------
+
+Release 2.2 fixes the one fault that a bench run still shows, in the metal layers of
+release 2.1 alone. Its function at the ports is release 1.1's, cycle for cycle, and
+its cells, fill, clock tree, ports, pins and outline are 2.1's.
+
+The fault
+~~~~~~~~~
+
+When ``rst_n`` asserts in mid-traffic, the pilot loop's write address and the active
+copy of ``DELAY`` clear at once, so the read address (write address less ``DELAY``)
+becomes 0 - 2 = 254 within the cycle. The write port's registered address a_addr and
+the enable register ``ram_enable``, which clears at an edge, change only at the next
+edge. If a_addr is 254, both ports of the two-port RAM address row 254 at that edge,
+the read is undefined and the wrapper's assertion stops the run. That is about one
+reset in 256. Sign-off's simulator shows it at seeds 5 and 6 of the ``groups`` run,
+and the project's simulator at seeds 28 and 74 (its random sequence differs), among
+seeds 1 to 128 of the ``groups``, ``reset``, ``review`` and ``saturation`` runs. No
+result changes, since the read register holds zero until the line has been written
+again, but the macro's rule for two ports on one row is broken.
+
+The change
+~~~~~~~~~~
+
+The read port's enable falls as the reset asserts: ``b_men = ram_enable && rst_n``,
+where ``rst_n`` is the synchronised reset inside the block, never the port, so the
+reset crossing keeps its structure. At the first edge in reset port B is off and
+port A completes its write. The write port keeps ``ram_enable`` with its clear at an
+edge, so a reset still never cuts a write short. The RTL change is the patch
+``eco/eco2/1_rtl.patch`` on the grade's copy.
+
+In the 2.1 netlist one buffer drives ``A_MEN``, ``A_WEN``, ``B_MEN`` and ``B_REN``
+of the delay line's RAM. ``B_MEN`` leaves that net for the output of the spare AND
+``spare_pilot_loop_0_and2``, 68.5 um away, whose inputs are that net and the reset.
+
+Two other forms were considered and not taken. An asynchronous clear on
+``ram_enable``, from a spare flop or from its own reset pin moved off its tie, would
+let ``A_MEN`` and ``A_WEN`` fall within their hold after the edge and cut the write of
+a_addr short. A spare flop that took over ``ram_enable`` would also leave the old
+register with its output only on its scan chain, which the equivalence proof cannot
+pair.
+
+The race at the reset's assertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate closes the fault at RTL only. In the layout the enable and the read address
+change in the same cycle. ``B_MEN`` is sampled from its setup time before the edge to
+its hold time after it, and ``B_ADDR`` is taken after the edge and must hold until its
+hold time has passed. A reset that arrives late in a cycle would still find port B
+enabled while its address moves to 254. The same-row access is closed only if the
+enable reaches ``B_MEN`` ahead of the first change at any ``B_ADDR`` bit by the
+enable's setup plus the address's hold, from the kit's RAM Liberty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``B_MEN`` setup (fall)
+     - ``B_ADDR`` hold
+     - required lead
+   * - slow
+     - 0.458 ns
+     - 0.849 ns
+     - 1.307 ns
+   * - fast
+     - 0.208 ns
+     - 0.341 ns
+     - 0.549 ns
+
+Without help the lead falls short. Even an AND right at the reset's common point
+would leave about 1.25 ns slow and 0.48 ns fast, estimated from 2.1's arrivals with
+the present ``B_MEN`` driver's delay in place of the AND's. The reset branches that
+reach ``write_address`` (eight flops in the pilot loop) and the active ``DELAY`` copy
+(eight flops in the configuration unit) therefore pass spare delay cells
+(``sg13g2_dlygate4sd3_1``), and the AND takes the reset from the write address's
+branch ahead of its delay cells. A trial with one delay cell a branch gave 1.376 ns
+slow but 0.543 ns fast, 6 ps short, so each branch passes two. A group holds one
+delay cell, so each branch takes the two nearest with a free output (table below).
+The lead is measured from the common point of the reset net, the synchroniser's
+bypass multiplexer, to ``B_MEN`` and to every ``B_ADDR`` bit with the timer following
+the flops' clear arcs, and must be at least the required lead at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - first delay cell
+     - second delay cell
+   * - ``write_address``
+     - ``spare_pilot_loop_0_delay``
+     - ``spare_lane0_0_delay``
+   * - active ``DELAY``
+     - ``spare_stream_config_1_delay``
+     - ``spare_pilot_loop_1_delay``
+
+On the 2.2 views the lead is 2.280 ns slow and 0.882 ns fast. The delayed branches
+also release the reset later, which recovery and removal absorb: at the reset pins
+on the changed nets recovery slack is at least 1.472 ns slow and removal slack at
+least 0.596 ns fast (run ``g160e2-first``).
+
+Metal-only rule and masks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is made on the routed, filled 2.1 database and adds, removes, moves or
+resizes no cell. Only the used spares' connections and the nets that they cut into
+change, in Via1, Metal2, Via2, Metal3, Via3 and Metal4. Metal1 and below, Via4 and
+above, and every other wire stay as 2.1 has them. Every Via1 carries a Metal1 pad, so
+a pin that only changes net keeps its Via1 and the new wire joins it from Metal2. A
+Via1 that must be added, on a spare output that 2.1 left open, has its pad inside the
+pin's Metal1, so the merged Metal1 is unchanged.
+
+The masks to remake are found by an XOR of each layer of the 2.2 GDS against the 2.1
+GDS after flattening and merging, since a comparison shape by shape would count every
+via's pad. Every layer that differs must be among Via1 to Metal4 (drawing, pin and
+text). For 2.2 they are Via1, Metal2, Via2, Metal3, Via3 and Metal4, drawing only.
+
+What holds and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.2
+   * - function at the ports, testbench and model
+     - release 1.1's, cycle for cycle
+   * - cells, fill, clock tree, ports, pins, outline
+     - release 2.1's, in the same places
+   * - delay line at reset
+     - read port off from the reset's assertion
+   * - spares
+     - five used (one AND, four delay cells), 571 as in 2.1
+   * - changed layers
+     - Via1, Metal2, Via2, Metal3, Via3, Metal4
+
+How release 2.2 is built
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Make copies the grade's sources with ``eco/eco2/1_rtl.patch`` on top into
+``build/g160_eco2/src`` and synthesizes the copy with the frozen script at 6.25 ns,
+as the reference of the equivalence checks. The ECO stage (``flow/g160_eco2/eco.tcl``,
+with ``flow/g160_eco2/settings.tcl``) reads the 2.1 routed DEF in a scratch session,
+finds the RAM, the reset tree, the read address's registers and the spares by query,
+prints every connection that it makes and breaks, and writes the used spares to
+``build/g160_eco2/pd/eco_spares.csv``. It then makes every other net a special net
+with its wires as they are, so that the router cannot move them, routes the changed
+nets alone on Metal2 to Metal4, and prints each Via1 that it adds or removes with
+whether its pad lies inside the pin. ``flow/g160_eco2/splice.py`` puts the changed
+nets into the 2.1 DEF and keeps every other line of it, and
+``flow/g160_eco2/final.tcl`` makes the database, netlist, parasitics and reports. The
+sign-off configuration is ``signoff/nembus_aoa_g160_eco2.toml`` and the views are in
+``build/g160_eco2/views``. No file of release 2.2 is an input of a 1.0 to 2.1 stage.

@@ -168,15 +168,20 @@ flags kept through memory test, reset or between integrations) each failed the
 are 14, 16, 26, 93 and 96 of that draw, which are the changes of mutants 13, 15, 25,
 93 and 96 below at the same lines, and a mutant in the new count was caught.
 
-Seeds 5 and 6 of the ``groups`` run fail on the delay line's assertion that its two
-ports never address one row in a cycle, a check of release 1.0 that the ECO does not
-touch. When ``rst_n`` asserts, the write address and ``DELAY`` reset at once, so the
+Seeds 5 and 6 of the ``groups`` run, as sign-off's simulator draws them, fail on the
+delay line's assertion that its two ports never address one row in a cycle, a check
+of release 1.0 that the ECO does not touch. The project's simulator draws other
+numbers from a seed and fails at seeds 28 and 74 instead. When ``rst_n`` asserts, the write address and ``DELAY`` reset at once, so the
 read address becomes 254, while the write port's registered address and enable
 change only at the next edge. If that registered address is 254, both ports address
 row 254 for one cycle. The read is ignored until the line wraps, so no result
 changes, but the assertion stops the run. About one reset in 256 in mid-traffic can
-meet it, and the ``reset``, ``review`` and ``saturation`` runs carry the same chance
-at other seeds. The sign-off runs use seed 1, which passes.
+meet it. Only the ``groups`` run moves its mid-traffic reset with the seed. The
+``reset``, ``review`` and ``saturation`` runs assert theirs at the same write
+addresses whatever the seed (224, 9 and 10, then 242, then 234), so none of their
+seeds meets the fault (run ``g160e2-first``, seeds 1 to 128 in both simulators). The
+sign-off runs use seed 1, which passes. Release 2.2 removes the fault (section
+Release 2.2 below).
 
 Release 2.0
 -----------
@@ -236,6 +241,37 @@ What is new is in the layout, so it is held by the checks of the layout and view
 The spare flops start unknown, like every flop without reset, and take their tied
 data input at the first clock edge. No run drives a spare, so a later change that uses
 one needs its own tests.
+
+Release 2.2
+-----------
+
+Release 2.2 changes one function of the RTL, the delay line's read enable at reset,
+and runs release 1.1's bench and model unchanged on its own copy of the sources. Its
+sign-off configuration adds ``groups`` at seeds 5 and 6 as an extra bench run, since
+those are the runs that failed on 2.1 in sign-off's simulator. The fault and its fix
+are shown directly:
+
+- ``make eco2-seeds`` runs ``groups``, ``reset``, ``review`` and ``saturation`` at
+  seeds 1 to 128 on the 2.1 and 2.2 RTL, in sign-off's simulator and in the
+  project's. On 2.1 it must see the same-row assertion at ``groups`` seeds 5 and 6
+  (sign-off's simulator) and some same-row failure in each simulator, and on 2.2
+  every one of the 2,048 runs must pass. On 2.1 ``groups`` fails at seeds 5 and 6
+  and at 28 and 74 in the project's simulator, each on the same-row assertion and
+  nothing else, and no other run fails.
+- The RTL assertion is not in a netlist, so an own monitor bound to the two-port
+  RAM's model in netlist simulation fails when both ports are enabled on one row at
+  an edge with memory test off. It fires on the 2.1 routed netlist at ``groups``
+  seeds 28 and 74 and passes on the 2.2 routed netlist, where it counts the edges
+  with both ports enabled to show that it is bound.
+- Simulation has no delays, so the race between the enable and the address at the
+  reset's assertion is held by the reset lead check instead (specification, section
+  Release 2.2): the timer follows the flops' clear arcs from the reset's common point
+  to ``B_MEN`` and every ``B_ADDR`` bit at both corners, and 2.1's views fail it.
+- The lockstep check replays release 1.1's twelve recorded runs on the 2.2 hand-off
+  netlist, so the function at the ports is 1.1's in every cycle of those runs.
+- The equivalence proof keeps the used spares and strips the 571 others.
+
+The mutant draw on the 2.2 copy is sign-off's, over the changed RTL.
 
 Not covered
 -----------
