@@ -19,7 +19,7 @@ include scripts/checks.mk
 include scripts/lef_compare.mk
 
 OPENROAD := openroad -threads 8 -exit
-CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage
 
 .PHONY: floorplan place check-floorplan check-floorplan-fails picture early
 .DELETE_ON_ERROR:
@@ -120,9 +120,10 @@ ci:
 	done
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# With several cores the sign-off command's mutant runner was seen to fail to
-# start a bench run ("Text file busy") while another tool loaded the machine, so
-# CI gives it one core. That takes about nine minutes.
+# The mutant draw took half of CI on one core, the only count at which its
+# runner was seen to start every bench run ("Text file busy" with several cores
+# while another tool loaded the machine). It runs in make signoff, in every
+# release's sign-off, and CI keeps lock, design, bench and coverage.
 ci-function:
 	signoff run signoff/nembus_aoa.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_function -j 1
 
