@@ -772,3 +772,73 @@ Every chain holds 503 or 504 flops (4,030 in all, spares included), so a load ta
 0.106 ns and at most 33.765 ns after a rising ``clk`` edge at the slow corner, and
 between 0.105 and 37.488 ns at the fast corner (``check-scan-enable`` on the 2.1
 views). A switch at the falling edge, 20 ns in, meets both, as before.
+
+Release 2.2, the delay line's read port at reset
+------------------------------------------------
+
+Release 2.2 is release 2.1 changed in Via1 to Metal4 alone. Its cells, fill, clock
+tree, ports, pins, outline, keep-out, period, constraints and budgets are 2.1's, and
+``make views-g160e2`` builds its views into ``build/g160_eco2/views`` under the same
+file names. Its LEF equals 2.1's (``check-lef-compare`` against the 2.1 LEF), and its
+clock tree reads exactly as 2.1's at both corners, RAM clock leads included
+(``check-clock-same``), so the clock figures, abutment margins, scan-enable window and
+chain lengths of release 2.1 stand for it.
+
+At the ports, 2.2 differs from 2.1 only at a reset. The delay line's read port is off
+from the moment ``rst_n`` asserts, so the first edge in reset no longer puts both
+ports of the delay line's RAM on row 254 (nembus-aoa interface, section Reset).
+Releases 1.0 to 2.1 keep that access, which changes no result.
+
+Masks
+~~~~~
+
+A chip that has made 2.1 remakes six masks for 2.2: Via1, Metal2, Via2, Metal3, Via3
+and Metal4, drawing layer only. Every other layer, Metal1 and below and Via4 and
+above, equals 2.1's after merging, by an XOR of each layer of the two GDS files (run
+g160e2-first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - XOR area (um2)
+   * - Via1 (19/0)
+     - 0.18, five new cuts on spare outputs
+   * - Metal2 (10/0)
+     - 79.10
+   * - Via2 (29/0)
+     - 5.31
+   * - Metal3 (30/0)
+     - 216.96
+   * - Via3 (49/0)
+     - 0.76
+   * - Metal4 (50/0)
+     - 130.37
+
+Used spares
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - use
+   * - ``spare_pilot_loop_0_and2``
+     - drives the delay line RAM's ``B_MEN`` from its enable and the reset
+   * - ``spare_pilot_loop_0_delay``, ``spare_lane0_0_delay``
+     - delay the reset of the pilot loop's write address
+   * - ``spare_stream_config_1_delay``, ``spare_pilot_loop_1_delay``
+     - delay the reset of the active ``DELAY`` copy
+
+The other 571 spares are as in 2.1. A later change has one AND less in the pilot
+loop's first group and four delay cells less, and ``spare_pilot_loop_2_delay`` cannot
+be used in metal alone, because a clock wire runs on Metal2 over its output.
+
+Rerouted nets
+~~~~~~~~~~~~~
+
+Eighteen nets changed, 2,166 um of wire against 979 um before: the five new nets of
+the used spares, the enable net that now also feeds the AND, the two reset nets that
+feed the AND and the delay cells, the five reset nets that lost the sixteen delayed
+registers and five tie nets of the used spares' groups. Run g160e2-first lists them
+with their lengths. No clock net changed.

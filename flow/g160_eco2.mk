@@ -122,9 +122,18 @@ equivalence-g160e2: views-g160e2 $(G160E2)/synth/nembus_aoa.v scripts/strip_spar
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(G160E2)/equivalence_netlist/nembus_aoa.v \
 	    EQ_DIR=$(G160E2)/equivalence $(G160E2_SYNTH_VARS)
 
-# Picture of the ECO on the routed 2.1 layout
+# Pictures of the routed 2.2 layout, and of the ECO's spares and nets on its RAMs
 .PHONY: picture-g160e2
-picture-g160e2: doc/layout_g160_eco2.png
+picture-g160e2: doc/layout_g160_eco2.png doc/eco_g160_eco2.png
+
+$(G160E2_PD)/picture_eco.inputs: $(G160E2_PD)/final.def $(G160E2_PD)/eco_nets.txt $(G160E2_PD)/eco_spares.csv \
+    flow/settings.tcl flow/g160_eco2/picture.tcl FORCE
+	$(inputs)
+doc/eco_g160_eco2.png: $(G160E2_PD)/picture_eco.inputs
+	PICTURE_DEF=$(G160E2_PD)/final.def PICTURE_NETS=$(G160E2_PD)/eco_nets.txt PICTURE_SPARES=$(G160E2_PD)/eco_spares.csv \
+	    PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/g160_eco2/picture.tcl > $(G160E2_PD)/picture_eco.log 2>&1 \
+	    || { tail -n 20 $(G160E2_PD)/picture_eco.log; exit 1; }
 
 $(G160E2_PD)/picture_routed.inputs: $(G160E2_PD)/final.def flow/settings.tcl flow/picture_routed.tcl FORCE
 	$(inputs)
