@@ -352,7 +352,7 @@ build-1.0: synth gds views picture picture-routed
 build-1.1: views-eco1 picture-eco1
 build-2.0: views-g160 picture-g160 g160-ram-clock
 build-2.1: views-g160s picture-g160s g160s-ram-clock g160s-spare-report
-build-2.2: views-g160e2 picture-g160e2 g160e2-ram-clock
+build-2.2: views-g160e2 picture-g160e2 g160e2-ram-clock g160e2-synth
 all: build-1.0 build-1.1 build-2.0 build-2.1 build-2.2
 
 SIGNOFF_CHECKS := check-floorplan check-xcheck check-xcheck-netlist check-scan check-clock-tree \

@@ -104,7 +104,7 @@ check-floorplan-g160e2: $(G160E2_PD)/final.odb $(G160S_PD)/4_2_scan.def
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(G160E2_PD)/check_floorplan.log 2>&1; status=$$?; \
 	    grep -E '^(PASS|FAIL)|failed' $(G160E2_PD)/check_floorplan.log; exit $$status
 
-checks-g160e2: views-g160e2 check-floorplan-g160e2
+checks-g160e2: views-g160e2 check-floorplan-g160e2 $(G160E2)/design.json
 	@for step in $(G160E2_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step $(G160E2_VIEW_VARS) $(G160E2_CHECK_INPUTS) CHECK_RTL="$(G160E2_RTL)" \
 	        || { echo "signoff: own check $$step on 2.2 failed"; exit 1; }; \
