@@ -41,6 +41,20 @@ nembus_aoa_g160,setup_slack_ns,0.366296
 nembus_aoa_g160,synth_cells,29511
 nembus_aoa_g160,timed_endpoints,28753
 nembus_aoa_g160,wire_length_um,1.86633e+06
+nembus_aoa_g160_eco2,bench_scan_cycles,16384
+nembus_aoa_g160_eco2,cell_area_um2,553704
+nembus_aoa_g160_eco2,core_area_um2,1.50207e+06
+nembus_aoa_g160_eco2,die_area_um2,1.52116e+06
+nembus_aoa_g160_eco2,excepted_endpoints,4218
+nembus_aoa_g160_eco2,exceptions,12
+nembus_aoa_g160_eco2,hold_slack_ns,0.069745
+nembus_aoa_g160_eco2,max_delays_ns,24
+nembus_aoa_g160_eco2,period_ns,6.25
+nembus_aoa_g160_eco2,power_mw,53.9736
+nembus_aoa_g160_eco2,setup_slack_ns,0.407725
+nembus_aoa_g160_eco2,synth_cells,29595
+nembus_aoa_g160_eco2,timed_endpoints,28861
+nembus_aoa_g160_eco2,wire_length_um,1.88196e+06
 nembus_aoa_g160_spares,bench_scan_cycles,16384
 nembus_aoa_g160_spares,cell_area_um2,553704
 nembus_aoa_g160_spares,core_area_um2,1.50207e+06
