@@ -255,7 +255,7 @@ are shown directly:
   seeds 1 to 128 on the 2.1 and 2.2 RTL, in sign-off's simulator and in the
   project's. On 2.1 it must see the same-row assertion at ``groups`` seeds 5 and 6
   (sign-off's simulator) and some same-row failure in each simulator, and on 2.2
-  every one of the 2,048 runs must pass. On 2.1 ``groups`` fails at seeds 5 and 6
+  every one of its 1,024 runs must pass. On 2.1 ``groups`` fails at seeds 5 and 6
   and at 28 and 74 in the project's simulator, each on the same-row assertion and
   nothing else, and no other run fails.
 - The RTL assertion is not in a netlist, so an own monitor bound to the two-port

@@ -187,3 +187,19 @@ RAMs without fill.
      - 3 tracks over planning capacity in 2.1, with free tracks
      - 0
      - 846,105 (2.1), 836,256 (2.0), 836,090 (1.1), 833,633 (1.0)
+   * - ``g160e2-first``, release 2.2, the metal-only ECO on 2.1
+     - GDS, whole sign-off (record row missing until the release run)
+     - 0 (worst +0.408, a RAM read)
+     - 0
+     - +0.070
+     - none in the ECO's route of 18 nets
+     - 0
+     - 846,105
+   * - ``release-2.2``, clean clones of 83a76e0 and 7e4f679
+     - release, SIGNOFF PASS for the five configurations, nothing open
+     - 0 (worst +0.408 in 2.1 and 2.2 and +0.366 in 2.0 at 6.25 ns, +0.717 in 1.1, +1.305 in 1.0)
+     - 0
+     - +0.070 (2.1, 2.2), +0.065 (2.0), +0.067 (1.0, 1.1)
+     - none in 2.2's ECO route; 3 tracks over planning capacity in 2.1, with free tracks
+     - 0
+     - 846,105 (2.1, 2.2), 836,256 (2.0), 836,090 (1.1), 833,633 (1.0)
