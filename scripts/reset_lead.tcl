@@ -1,4 +1,4 @@
-# Lead of the delay line's read enable over its read address at reset, one corner
+# The delay line's read port at reset, at one corner
 
 source flow/settings.tcl
 
@@ -7,12 +7,30 @@ proc fail {text} {
     exit 1
 }
 
+# Mode
+# eco2 measures release 2.2's lead. respin shows release 2.3's read port, whose
+# address changes only after a clock edge.
+set mode eco2
+if {[info exists ::env(RESET_MODE)] && $::env(RESET_MODE) ne ""} {
+    set mode $::env(RESET_MODE)
+}
+if {$mode ni {eco2 respin}} {
+    fail "unknown RESET_MODE $mode"
+}
+
 foreach name {LEAD_CORNER LEAD_NETLIST LEAD_SPEF LEAD_SDC} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
 }
+
+# LEAD_SPEF=none checks a netlist before layout in the respin mode, with ideal
+# wires and clock.
+set parasitics [expr {!($mode eq "respin" && $::env(LEAD_SPEF) eq "none")}]
 foreach name {LEAD_NETLIST LEAD_SPEF LEAD_SDC} {
+    if {$name eq "LEAD_SPEF" && !$parasitics} {
+        continue
+    }
     if {![file readable $::env($name)]} {
         fail "cannot read $::env($name)"
     }
@@ -29,39 +47,55 @@ foreach lib [dict get $corner_libs $corner] {
 read_verilog $::env(LEAD_NETLIST)
 link_design $design
 
-# Parasitics of this netlist
-# A SPEF of another layout leaves the rewired nets as ideal wires or on the
-# wrong pins, which would make the arrivals wrong without an error.
-sta::redirect_string_begin
-read_spef $::env(LEAD_SPEF)
-set spef_messages [lsearch -all -inline [split [sta::redirect_string_end] "\n"] "Warning*"]
-if {[llength $spef_messages]} {
-    puts [join [lrange $spef_messages 0 4] "\n"]
-    fail "[llength $spef_messages] warnings reading $::env(LEAD_SPEF) for $::env(LEAD_NETLIST)"
-}
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    fail "cannot read the parasitic annotation report"
-}
-set section ""
-set open_outputs 0
-foreach line [split $annotation "\n"] {
-    set name [string trim $line]
-    if {[regexp {^Found \d+ (partially )?unannotated drivers} $name -> partially]} {
-        set section [expr {$partially eq "" ? "unannotated" : "partial"}]
-        continue
+if {$parasitics} {
+    # Parasitics of this netlist
+    # A SPEF of another layout leaves the rewired nets as ideal wires or on the
+    # wrong pins, which would make the arrivals wrong without an error.
+    sta::redirect_string_begin
+    read_spef $::env(LEAD_SPEF)
+    set spef_messages [lsearch -all -inline [split [sta::redirect_string_end] "\n"] "Warning*"]
+    if {[llength $spef_messages]} {
+        puts [join [lrange $spef_messages 0 4] "\n"]
+        fail "[llength $spef_messages] warnings reading $::env(LEAD_SPEF) for $::env(LEAD_NETLIST)"
     }
-    if {$section ne "unannotated" || $name eq ""} continue
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] == 1 && [get_nets -quiet -of_objects $pin] in {{} NULL}} {
-        incr open_outputs
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        fail "cannot read the parasitic annotation report"
     }
-}
-if {$unannotated - $open_outputs + $partial > 0} {
-    fail "[expr {$unannotated - $open_outputs + $partial}] drivers of $::env(LEAD_NETLIST) lack parasitics in $::env(LEAD_SPEF)"
+    set section ""
+    set open_outputs 0
+    foreach line [split $annotation "\n"] {
+        set name [string trim $line]
+        if {[regexp {^Found \d+ (partially )?unannotated drivers} $name -> partially]} {
+            set section [expr {$partially eq "" ? "unannotated" : "partial"}]
+            continue
+        }
+        if {$section ne "unannotated" || $name eq ""} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 1 && [get_nets -quiet -of_objects $pin] in {{} NULL}} {
+            incr open_outputs
+        } elseif {$mode eq "respin" && [llength $pin] == 1} {
+            # A net without loads has no wire in the SPEF and lies on no path,
+            # so the respin mode lets it through and names it.
+            set net [get_nets -of_objects $pin]
+            if {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                && ![llength [get_ports -quiet -of_objects $net]]} {
+                incr open_outputs
+                lappend unloaded $name
+            }
+        }
+    }
+    if {[info exists unloaded]} {
+        puts "reset_lead_unloaded_drivers [llength $unloaded] without parasitics or loads: [join $unloaded {, }]"
+    }
+    if {$unannotated - $open_outputs + $partial > 0} {
+        fail "[expr {$unannotated - $open_outputs + $partial}] drivers of $::env(LEAD_NETLIST) lack parasitics in $::env(LEAD_SPEF)"
+    }
+} else {
+    puts "reset_lead_parasitics none: ideal wires and clock, so the figures are not a layout's"
 }
 
 # Function mode
@@ -161,6 +195,309 @@ proc tree_path {pin} {
 
 proc pin_names {pins} {
     return [lmap pin $pins {get_full_name $pin}]
+}
+
+# The endpoint's arrival and the arrival at the common point on the same path,
+# both from the assertion of rst_n
+proc path_figures {path_end common_name} {
+    set common ""
+    set end ""
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_full_name $pin] eq $common_name} {
+            set common [get_property $point arrival]
+        }
+        set end [get_property $point arrival]
+    }
+    return [list $end $common]
+}
+
+# Release 2.3 read port
+# B_MEN must fall with the reset through the reset tree and its gate, while no
+# clear arc and no other reset path may reach B_ADDR, whose bits then change
+# only after a clock edge and need no lead. The hold slack into B_ADDR is
+# checked with parasitics and reported without them.
+if {$mode eq "respin"} {
+    set register_names {}
+    foreach cell [all_registers -cells] {
+        dict set register_names [get_full_name $cell] $cell
+    }
+
+    # The clear pin of a register whose clear arc is live, not tied off
+    proc live_clear {cell} {
+        set clear ""
+        foreach edge [concat {*}[get_timing_edges -of_objects $cell]] {
+            if {![string match "*Set/Clr" [get_property $edge full_name]] || [$edge is_disabled_constant]} {
+                continue
+            }
+            if {[$edge is_disabled_preset_clear] || [$edge is_disabled_constraint]} {
+                fail "the clear arc of [get_full_name $cell] is disabled"
+            }
+            set clear [$edge from_pin]
+        }
+        return $clear
+    }
+
+    # Registers whose clear arc a path takes: a register's input followed by
+    # its output. A path from a port never passes a clock pin.
+    proc clear_steps {path_end} {
+        global register_names
+        set flops {}
+        set previous ""
+        foreach point [get_property $path_end points] {
+            set pin [get_full_name [get_property $point pin]]
+            set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+            if {$name ne "" && $name eq $previous && [dict exists $register_names $name]} {
+                lappend flops $name
+            }
+            set previous $name
+        }
+        return $flops
+    }
+
+    # Reset net
+    # The root of the tree that most live clears hang from, the common point
+    # of every reset path below
+    set root_counts {}
+    set live_clears 0
+    dict for {name cell} $register_names {
+        set clear [live_clear $cell]
+        if {$clear eq ""} {
+            continue
+        }
+        incr live_clears
+        set root [lindex [tree_path $clear] 0]
+        dict incr root_counts [get_full_name $root]
+        set root_pins([get_full_name $root]) $root
+    }
+    if {!$live_clears} {
+        fail "no register of $::env(LEAD_NETLIST) has a live clear"
+    }
+    set common_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $root_counts] 0]
+    set common_pin $root_pins($common_name)
+    puts [format "reset_lead_common_point %s (%s), root of %d of %d live clears" $common_name \
+        [get_property [get_cells -of_objects $common_pin] ref_name] [dict get $root_counts $common_name] $live_clears]
+
+    # The timer follows clear arcs: rst_n reaches the common point only
+    # through the synchroniser's clear in function mode.
+    set path_end [lindex [find_timing_paths -fall_from $reset_port -through $common_pin -path_delay max \
+        -unconstrained -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$path_end eq "" || ![llength [clear_steps $path_end]]} {
+        fail "the timer finds no path from rst_n through a clear arc to $common_name"
+    }
+    puts "reset_lead_reset_path rst_n reaches $common_name through the clear of [lindex [clear_steps $path_end] 0]"
+
+    set faults {}
+
+    # Reset taps of the read enable
+    # As in the 2.2 mode, the search stops at the memory test's registers,
+    # which hold 0 through a reset in function mode.
+    set enable_taps {}
+    foreach pin [get_fanin -to $enable_pin -flat] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set cell [get_cells -quiet -of_objects $pin]
+        if {![llength $cell] || [is_repeater $cell]} {
+            continue
+        }
+        if {[get_full_name [lindex [tree_path $pin] 0]] eq $common_name} {
+            lappend enable_taps $pin
+        }
+    }
+    puts "reset_lead_enable_taps [llength $enable_taps] [pin_names $enable_taps]"
+
+    # Read enable: the latest fall through a tap
+    set enable_row ""
+    if {[llength $enable_taps]} {
+        set path_end [lindex [find_timing_paths -fall_from $reset_port -through $enable_taps -fall_to $enable_pin \
+            -path_delay max -unconstrained -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$path_end ne ""} {
+            lassign [path_figures $path_end $common_name] arrival common
+            if {$common eq ""} {
+                fail "the latest enable path does not pass $common_name"
+            }
+            set enable_row [list $arrival $common]
+            report_checks -fall_from $reset_port -through $enable_taps -fall_to $enable_pin -path_delay max \
+                -unconstrained -format full -fields {input_pins slew cap fanout} -digits 3
+        }
+    }
+    if {$enable_row eq ""} {
+        lappend faults "no reset path reaches $ram_name/B_MEN"
+    }
+
+    # The reset holds the enable low: B_MEN is 0 whatever the other inputs
+    # while the common point is 0.
+    set_case_analysis 0 $common_pin
+    set enable_value [sta::pin_sim_logic_value $enable_pin]
+    unset_case_analysis $common_pin
+    puts "reset_lead_enable_in_reset $ram_name/B_MEN is $enable_value with $common_name at 0"
+    if {$enable_value ne "0"} {
+        lappend faults "$ram_name/B_MEN is $enable_value, not 0, with $common_name at 0"
+    }
+
+    # Read address sources
+    # Every register in each bit's fan-in, those of them with a live clear,
+    # reset taps of the logic between, and the earliest reset path of any kind
+    set address_rows {}
+    set address_sources {}
+    set cleared_sources {}
+    set tapped_bits {}
+    set reached_bits {}
+    foreach pin_object $address_pins {
+        set pin [get_full_name $pin_object]
+        set sources {}
+        set cleared {}
+        foreach clock_pin [get_fanin -to $pin_object -flat -startpoints_only] {
+            set cell [get_cells -quiet -of_objects $clock_pin]
+            if {![llength $cell]} {
+                continue
+            }
+            set flop [get_full_name $cell]
+            lappend sources $flop
+            dict set address_sources $flop 1
+            set clear [live_clear $cell]
+            if {$clear ne ""} {
+                lappend cleared $flop
+                set tree [tree_path $clear]
+                set source [expr {[llength $tree] > 1 ? [lindex $tree 0] : [get_nets -of_objects $clear]}]
+                dict set cleared_sources $flop [get_full_name $source]
+            }
+        }
+        if {![llength $sources]} {
+            fail "no register drives $pin"
+        }
+        foreach tap_pin [get_fanin -to $pin_object -flat] {
+            if {[get_property $tap_pin direction] ne "input"} {
+                continue
+            }
+            set cell [get_cells -quiet -of_objects $tap_pin]
+            if {[llength $cell] && ![is_repeater $cell]
+                && [get_full_name [lindex [tree_path $tap_pin] 0]] eq $common_name} {
+                dict lappend tapped_bits $pin [get_full_name $tap_pin]
+            }
+        }
+        set reach ""
+        foreach edge {-rise_to -fall_to} {
+            set path_end [lindex [find_timing_paths -from $reset_port $edge $pin_object -path_delay min \
+                -unconstrained -group_path_count 1 -endpoint_path_count 1] 0]
+            if {$path_end eq ""} {
+                continue
+            }
+            lassign [path_figures $path_end $common_name] arrival common
+            if {$reach eq "" || $arrival < [lindex $reach 1]} {
+                set reach [list [string range $edge 1 end-3] $arrival $common [lindex [clear_steps $path_end] end]]
+            }
+        }
+        if {$reach ne ""} {
+            dict set reached_bits $pin $reach
+        }
+        lappend address_rows [list $pin [llength $sources] [llength $cleared] $reach]
+    }
+    puts "reset_lead_address_sources [dict size $address_sources] registers, [dict size $cleared_sources] with a live clear"
+    if {[dict size $cleared_sources]} {
+        set names [lsort -dictionary [dict keys $cleared_sources]]
+        puts "reset_lead_cleared_sources [join $names]"
+        set count [expr {[llength $names] == 1 ? "1 register" : "[llength $names] registers"}]
+        lappend faults "clear arcs reach $ram_name/B_ADDR from $count ([lindex $names 0] first, cleared from\
+            [join [lsort -unique [dict values $cleared_sources]] {, }])"
+    }
+    if {[dict size $tapped_bits]} {
+        lappend faults "the reset enters the logic of [join [dict keys $tapped_bits] {, }] at [join [lsort -unique [concat {*}[dict values $tapped_bits]]] {, }]"
+    }
+    set unexplained {}
+    dict for {pin reach} $reached_bits {
+        if {[lindex $reach 3] eq "" || ![dict exists $cleared_sources [lindex $reach 3]]} {
+            lappend unexplained $pin
+        }
+    }
+    if {[llength $unexplained]} {
+        lappend faults "reset paths reach [join $unexplained {, }] without a clear arc of their sources"
+    }
+
+    # Hold into the read address
+    # The constraints are read only now, so that the reset paths above stay
+    # unclocked as in the 2.2 mode.
+    set ::clock_tree_built $parasitics
+    read_sdc $::env(LEAD_SDC)
+    set clocks [get_clocks -quiet *]
+    if {![llength $clocks]} {
+        fail "$::env(LEAD_SDC) defines no clock"
+    }
+    foreach clock $clocks {
+        if {[get_property $clock is_propagated] != $parasitics} {
+            fail "[get_name $clock] is [expr {$parasitics ? {not } : {}}]propagated"
+        }
+    }
+    set hold_rows {}
+    set worst_hold ""
+    foreach pin_object $address_pins {
+        set pin [get_full_name $pin_object]
+        set path_end [lindex [find_timing_paths -to $pin_object -path_delay min -group_path_count 1 \
+            -endpoint_path_count 1] 0]
+        if {$path_end eq "" || ![string is double -strict [get_property $path_end slack]]} {
+            fail "no hold check reaches $pin"
+        }
+        set slack [get_property $path_end slack]
+        dict set hold_rows $pin [list $slack [get_full_name [get_property $path_end startpoint]]]
+        if {$worst_hold eq "" || $slack < [lindex $worst_hold 1]} {
+            set worst_hold [list $pin $slack [get_full_name [get_property $path_end startpoint]]]
+        }
+    }
+    report_checks -to [get_pins [lindex $worst_hold 0]] -path_delay min -format full \
+        -fields {input_pins slew cap fanout} -digits 3
+    if {$parasitics && [lindex $worst_hold 1] < 0} {
+        lappend faults [format "hold slack %.3f ns into %s" [lindex $worst_hold 1] [lindex $worst_hold 0]]
+    }
+
+    # Table
+    puts ""
+    puts "Read port at reset at the $corner corner ([file tail $::env(LEAD_NETLIST)],\
+        [expr {$parasitics ? [file tail $::env(LEAD_SPEF)] : "no parasitics"}])"
+    puts "Arrivals in ns from the fall of rst_n and from the common point $common_name, hold slack in ns"
+    puts [format "%-24s %-5s %8s %8s %10s %8s %10s" pin edge rst_n common registers cleared "hold slack"]
+    if {$enable_row ne ""} {
+        lassign $enable_row arrival common
+        puts [format "%-24s %-5s %8.3f %8.3f" "common point, latest" fall $common 0.0]
+        puts [format "%-24s %-5s %8.3f %8.3f" "B_MEN latest" fall $arrival [expr {$arrival - $common}]]
+    } else {
+        puts [format "%-24s %-5s %8s %8s" "B_MEN latest" fall none none]
+    }
+    foreach row $address_rows {
+        lassign $row pin sources cleared reach
+        set slack [lindex [dict get $hold_rows $pin] 0]
+        if {$reach eq ""} {
+            puts [format "%-24s %-5s %8s %8s %10d %8d %10.3f" [file tail $pin] - none none $sources $cleared $slack]
+            continue
+        }
+        lassign $reach edge arrival common
+        set from_common -
+        if {$common ne ""} {
+            set from_common [format %.3f [expr {$arrival - $common}]]
+        }
+        puts [format "%-24s %-5s %8.3f %8s %10d %8d %10.3f" "[file tail $pin] earliest" $edge $arrival $from_common \
+            $sources $cleared $slack]
+    }
+    puts ""
+
+    if {$enable_row ne ""} {
+        set enable_delay [expr {[lindex $enable_row 0] - [lindex $enable_row 1]}]
+        puts [format "reset_lead_enable %s %.3f ns from the common point to B_MEN (%s)" $corner $enable_delay \
+            [join [pin_names $enable_taps] {, }]]
+    }
+    puts [format "reset_lead_address_clears %s %d of %d registers, reset paths to %d of 8 bits" $corner \
+        [dict size $cleared_sources] [dict size $address_sources] [dict size $reached_bits]]
+    puts [format "reset_lead_address_hold %s %.3f ns (%s from %s)%s" $corner [lindex $worst_hold 1] \
+        [lindex $worst_hold 0] [lindex $worst_hold 2] [expr {$parasitics ? "" : ", ideal clock, not checked"}]]
+
+    # Verdict
+    if {[llength $faults]} {
+        fail "[join $faults {; }] at the $corner corner"
+    }
+    puts [format "PASS reset_lead: B_MEN falls %.3f ns after the common point and no clear arc reaches B_ADDR (%d registers) at the %s corner, worst B_ADDR hold slack %.3f ns%s" \
+        $enable_delay [dict size $address_sources] $corner [lindex $worst_hold 1] \
+        [expr {$parasitics ? "" : " without parasitics"}]]
+    exit 0
 }
 
 # Read address sources
@@ -265,21 +602,6 @@ set common_name [get_full_name $common_pin]
 puts "reset_lead_common_point $common_name ([get_property [get_cells -of_objects $common_pin] ref_name])"
 
 # Arrivals
-# The endpoint's arrival and the arrival at the common point on the same path,
-# both from the assertion of rst_n
-proc path_figures {path_end common_name} {
-    set common ""
-    set end ""
-    foreach point [get_property $path_end points] {
-        set pin [get_property $point pin]
-        if {[get_full_name $pin] eq $common_name} {
-            set common [get_property $point arrival]
-        }
-        set end [get_property $point arrival]
-    }
-    return [list $end $common]
-}
-
 # A clear arc on the path: the clear pin's flop, if its next point is that flop's output
 proc cleared_flop {path_end} {
     global clear_flops

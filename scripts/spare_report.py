@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare report of a routed layout: register distances to spares and free tracks around each group."""
+"""Spare report of a routed layout: register distances to spares, free tracks around each group and pin access."""
 
 import argparse
 import csv
@@ -181,6 +181,7 @@ def main():
     parser.add_argument("--window-gcells", type=int, default=2, help="gcells added on each side of a group")
     parser.add_argument("--kinds", default=KINDS, help="spare types to report")
     parser.add_argument("--ties", default=TIES, help="tie cell types of a group, not reported")
+    parser.add_argument("--tech-lef", help="technology LEF; with it the report also counts spare pins without a Via1 site")
     parser.add_argument("--out", required=True, help="report file")
     args = parser.parse_args()
     if args.window_gcells < 0:
@@ -330,6 +331,16 @@ def main():
                      f" at {least[layer][1]}; {density[layer][0]:.2f} free per gcell of width in the windows,"
                      f" {density[layer][1]:.2f} over the die with its RAMs and keep-out")
 
+    # Pin access, whose target is no pin without a site
+    if args.tech_lef:
+        import spare_access
+        try:
+            results, summary = spare_access.count(plan, args.layout, args.tech_lef, args.lef)
+        except spare_access.AccessError as error:
+            raise ReportError(str(error))
+        access_lines, shut = spare_access.report_lines(results, summary)
+        lines += [""] + access_lines
+
     Path(args.out).write_text("\n".join(lines) + "\n")
 
     # Summary
@@ -341,6 +352,13 @@ def main():
     print("spare_report: free tracks around a group, mean / least: " + ", ".join(
         f"{layer} {sum(f[layer][0] - f[layer][1] for *_, f in tracks.values()) / len(tracks):.1f}"
         f"/{least[layer][0]:.1f}" for layer in LAYERS))
+    if args.tech_lef:
+        print(f"spare_report: pin access, {len(shut)} of {len(results)} spare pins without a Via1 site (target none)")
+        for pin in shut:
+            print(f"spare_report: no Via1 site on {pin['instance']}.{pin['pin']}, {pin['reason']}")
+        if shut:
+            raise ReportError(f"{len(shut)} spare pins have no Via1 site, {shut[0]['instance']}.{shut[0]['pin']} "
+                              f"first, see {args.out}")
 
 
 if __name__ == "__main__":
