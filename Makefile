@@ -346,14 +346,15 @@ check-abutment-flat-negative: $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_fast.spe
 
 # Every result and the whole sign-off
 # Release 1.0 alone, the first ECO on its database, the 160 MHz grade, the
-# grade with spare cells, and the metal-only ECO on it
-.PHONY: all build-1.0 build-1.1 build-2.0 build-2.1 build-2.2 signoff signoff-checks
+# grade with spare cells, the metal-only ECO on it, and the grade's next base
+.PHONY: all build-1.0 build-1.1 build-2.0 build-2.1 build-2.2 build-2.3 signoff signoff-checks
 build-1.0: synth gds views picture picture-routed
 build-1.1: views-eco1 picture-eco1
 build-2.0: views-g160 picture-g160 g160-ram-clock
 build-2.1: views-g160s picture-g160s g160s-ram-clock g160s-spare-report
 build-2.2: views-g160e2 picture-g160e2 g160e2-ram-clock g160e2-synth
-all: build-1.0 build-1.1 build-2.0 build-2.1 build-2.2
+build-2.3: views-g160r picture-g160r g160r-ram-clock g160r-spare-report
+all: build-1.0 build-1.1 build-2.0 build-2.1 build-2.2 build-2.3
 
 SIGNOFF_CHECKS := check-floorplan check-xcheck check-xcheck-netlist check-scan check-clock-tree \
     check-utilisation check-stream-pins check-views check-abutment check-abutment-flat check-lef-antenna \
@@ -378,16 +379,19 @@ signoff-checks: build-1.0
 # any one does.
 SIGNOFF_FLAGS ?= -j 8
 
-signoff: all signoff-checks checks-eco1 equivalence-eco1 signoff-checks-g160 signoff-checks-g160s signoff-checks-g160e2
+signoff: all signoff-checks checks-eco1 equivalence-eco1 signoff-checks-g160 signoff-checks-g160s signoff-checks-g160e2 \
+    signoff-checks-g160r
 	signoff run signoff/nembus_aoa.toml $(SIGNOFF_FLAGS); first=$$?; \
 	    signoff run signoff/nembus_aoa_eco1.toml $(SIGNOFF_FLAGS); second=$$?; \
 	    signoff run signoff/nembus_aoa_g160.toml $(SIGNOFF_FLAGS); third=$$?; \
 	    signoff run signoff/nembus_aoa_g160_spares.toml $(SIGNOFF_FLAGS); fourth=$$?; \
 	    signoff run signoff/nembus_aoa_g160_eco2.toml $(SIGNOFF_FLAGS); fifth=$$?; \
-	    test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0 && test $$fifth -eq 0
+	    signoff run signoff/nembus_aoa_g160_respin.toml $(SIGNOFF_FLAGS); sixth=$$?; \
+	    test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0 && test $$fifth -eq 0 \
+	        && test $$sixth -eq 0
 
 # Each release alone
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 signoff-2.3
 signoff-1.0: signoff-checks
 	signoff run signoff/nembus_aoa.toml $(SIGNOFF_FLAGS)
 
@@ -403,6 +407,9 @@ signoff-2.1: signoff-checks-g160s
 signoff-2.2: signoff-checks-g160e2
 	signoff run signoff/nembus_aoa_g160_eco2.toml $(SIGNOFF_FLAGS)
 
+signoff-2.3: signoff-checks-g160r
+	signoff run signoff/nembus_aoa_g160_respin.toml $(SIGNOFF_FLAGS)
+
 # The release bars, on what make signoff built
 .PHONY: release
 release:
@@ -413,7 +420,10 @@ release:
 	    fourth=$$?; \
 	    signoff run signoff/nembus_aoa_g160_eco2.toml --release --out build/signoff/release_g160_eco2 -j 8; \
 	    fifth=$$?; \
-	    test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0 && test $$fifth -eq 0
+	    signoff run signoff/nembus_aoa_g160_respin.toml --release --out build/signoff/release_g160_respin -j 8; \
+	    sixth=$$?; \
+	    test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0 && test $$fifth -eq 0 \
+	        && test $$sixth -eq 0
 
 include flow/eco1.mk
 include flow/g160.mk
@@ -426,3 +436,6 @@ include scripts/spares.mk
 include scripts/eco2_bench.mk
 include scripts/mask_list.mk
 include scripts/reset_lead.mk
+include flow/g160_respin.mk
+include scripts/respin_bench.mk
+include scripts/respin_checks.mk
