@@ -19,7 +19,6 @@ include scripts/checks.mk
 include scripts/lef_compare.mk
 
 OPENROAD := openroad -threads 8 -exit
-CI_FUNCTION_CHECKS := lock,design,bench,coverage
 
 .PHONY: floorplan place check-floorplan check-floorplan-fails picture early
 .DELETE_ON_ERROR:
@@ -96,43 +95,6 @@ doc/layout_placed.png: $(PD)/picture.inputs
 # Constraints and taps of the placed layout against the specification's limits
 early: $(PD)/4_place.odb
 	signoff run signoff/nembus_aoa.toml --early $(PD)/4_place.def
-
-# Continuous integration
-# The function checks of every release, the lockstep check of the grade's RTL,
-# and for releases 1.0 and 2.1 the flow through placement, equivalence of the
-# placed netlist, the early constraint check and the floorplan check. Release
-# 2.1 runs release 2.0's stage scripts, so 2.0's own pass through placement is
-# left to make signoff. Then the spare check on the routed 2.1 layout (1.0's
-# placed layout as the one without spares), the 2.2 ECO on it with its mask
-# list, and the own checks with their bad inputs. Each step stops the run when
-# it fails.
-CI_STEPS := ci-function ci-eco1 ci-g160 ci-g160e2 check-lockstep-rtl check-lockstep-negative place ci-equivalence \
-    early check-floorplan check-floorplan-fails g160s-place ci-equivalence-g160s early-g160s check-floorplan-g160s \
-    ci-spares g160e2-gds ci-mask-list check-xcheck check-xcheck-negative check-lanes check-lanes-negative \
-    check-scan check-scan-negative check-utilisation check-utilisation-negative check-stream-pins \
-    check-stream-pins-negative
-
-.PHONY: ci ci-function ci-eco1 ci-equivalence
-ci:
-	@for step in $(CI_STEPS); do \
-	    $(MAKE) --no-print-directory $$step || { echo "ci: step $$step failed"; exit 1; }; \
-	    echo "ci: step $$step passed"; \
-	done
-	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
-
-# The mutant draw took half of CI on one core, the only count at which its
-# runner was seen to start every bench run ("Text file busy" with several cores
-# while another tool loaded the machine). It runs in make signoff, in every
-# release's sign-off, and CI keeps lock, design, bench and coverage.
-ci-function:
-	signoff run signoff/nembus_aoa.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_function -j 1
-
-# The first ECO's configuration on its patched copy of the sources
-ci-eco1: $(ECO)/design.json
-	signoff run signoff/nembus_aoa_eco1.toml --only lock,design,bench --out build/signoff/ci_eco1 -j 4
-
-ci-equivalence: $(PD)/4_place.odb
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PD)/4_place.v EQ_DIR=build/equivalence_place
 
 # Clock tree, routing and the final layout
 .PHONY: cts route final gds picture-routed
@@ -439,3 +401,4 @@ include scripts/reset_lead.mk
 include flow/g160_respin.mk
 include scripts/respin_bench.mk
 include scripts/respin_checks.mk
+include scripts/ci.mk
