@@ -63,7 +63,6 @@ From the first clone's ``make signoff-checks-g160e2``:
   PASS scan_enable: switching 20.000 ns after a clk edge lies within 0.107 to 33.765 ns at the slow corner
   strip_spares: 5 used spares of build/g160_eco2/pd/eco_spares.csv kept: spare_lane0_0_delay, spare_pilot_loop_0_and2, ...
   strip_spares: 571 spare cells taken out of build/g160_eco2/views/nembus_aoa.v
-  eqcheck exit 0
   PASS lef_compare: nembus_aoa outline, 477 pins and their antenna figures match, keep-out clear on Metal1, Metal2, Metal3, Metal4
   PASS netlist_match: build/g160_eco2/views/nembus_aoa.v equals build/g160_eco2/pd/final.v in 1 module, 92752 instances and 122298 pin connections
   FAIL netlist_match: 33 differences (connections 28, wires 5) between build/g160_spares/views/nembus_aoa.v and build/g160_eco2/pd/final.v   (2.1's views, expected)
@@ -78,6 +77,10 @@ From the first clone's ``make signoff-checks-g160e2``:
   PASS eco_timing: 4 RAM pins and 23 reset pins meet setup, hold, recovery and removal at the slow corner, worst 0.706 ns
   PASS eco_timing: 4 RAM pins and 23 reset pins meet setup, hold, recovery and removal at the fast corner, worst 0.205 ns
   PASS clock_same: insertion, skew and RAM clock leads of release_2_2 equal release_2_1's
+
+The equivalence check of the stripped netlist against the resynthesized 2.2 copy,
+which runs between the strip step and the LEF comparison, ended with exit 0 (Tools,
+section Equivalence).
 
 Each check also failed on its bad inputs as expected: the grade's view, abutment,
 hand-off SDC, LEF antenna and scan-enable checks on their bad copies, the netlist

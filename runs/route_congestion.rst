@@ -4,15 +4,38 @@ Global route congestion at the south pin gap
 Global routing of the clock tree database plans with 65% of Metal2's capacity cut,
 50% of Metal3's and 15% of Metal4's and Metal5's, which keeps room in the rows for pin
 access. With those cuts it ends a few tracks over the planned capacity, always in the
-same place::
+same place. The global router reported that 13 gcell edges exceed the adjusted
+capacity by 16 tracks and that all of them have free tracks, with this use of the
+layers (Tools, section Logs):
 
-  [INFO GRT-9010] 13 gcell edges exceed the adjusted capacity by 16 tracks; all have free tracks.
+.. list-table:: Global route of the clock tree database, first floorplan
+   :header-rows: 1
 
-  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-  Metal2          107035         37417           34.96%             0 /  2 /  5
-  Metal3          187599         59755           31.85%             4 /  0 /  9
-  Metal4          261323         71912           27.52%             0 /  1 /  3
-  Metal5          374236         84991           22.71%             1 /  0 /  4
+   * - layer
+     - resource
+     - demand
+     - usage
+     - congestion, max H / max V / total
+   * - Metal2
+     - 107,035
+     - 37,417
+     - 34.96%
+     - 0 / 2 / 5
+   * - Metal3
+     - 187,599
+     - 59,755
+     - 31.85%
+     - 4 / 0 / 9
+   * - Metal4
+     - 261,323
+     - 71,912
+     - 27.52%
+     - 0 / 1 / 3
+   * - Metal5
+     - 374,236
+     - 84,991
+     - 22.71%
+     - 1 / 0 / 4
 
 No gcell edge is over its physical track count, and detailed routing closed with no
 violations in every run below. The overflow is therefore against the planning
@@ -120,13 +143,36 @@ and the utilisation at global placement stays at 52.88%.
   heights. Their port paths take up to about 200 um of wire inside a 4.1 ns budget.
 
 After the change the first global route of the routing stage ends clean, and the
-incremental route after hold repair adds nothing::
+incremental route after hold repair adds nothing:
 
-  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-  Metal2          107041         37655           35.18%             0 /  0 /  0
-  Metal3          187599         59039           31.47%             0 /  0 /  0
-  Metal4          261335         72549           27.76%             0 /  0 /  0
-  Metal5          374245         85604           22.87%             0 /  0 /  0
+.. list-table:: First global route of the routing stage, new floorplan
+   :header-rows: 1
+
+   * - layer
+     - resource
+     - demand
+     - usage
+     - congestion, max H / max V / total
+   * - Metal2
+     - 107,041
+     - 37,655
+     - 35.18%
+     - 0 / 0 / 0
+   * - Metal3
+     - 187,599
+     - 59,039
+     - 31.47%
+     - 0 / 0 / 0
+   * - Metal4
+     - 261,335
+     - 72,549
+     - 27.76%
+     - 0 / 0 / 0
+   * - Metal5
+     - 374,245
+     - 85,604
+     - 22.87%
+     - 0 / 0 / 0
 
 Each change alone was not enough. The trials below ran the whole chain from the
 floorplan, and most were repeated with other placement draws (``-random_seed`` of

@@ -12,10 +12,9 @@ Clock tree
 
 The tree is built from ``clk`` on the south edge with leaves of at most 8 pins, the
 kit's fanout limit, and a skew bound of 0.3 ns, half the specification's 0.6 ns. In the
-first run the tree builder reported::
-
-  [INFO CTS-0018]     Created 692 clock buffers.
-  [INFO CTS-0901]  Latency 1061.9 - 1348.4 ps, skew 286.5 ps, largest slew at a register 91.7 ps, wire 81068 um
+first run the tree builder placed 692 clock buffers and reported a latency of 1,061.9
+to 1,348.4 ps, a skew of 286.5 ps, a largest slew at a register of 91.7 ps and
+81,068 um of clock wire (Tools, section Logs).
 
 The four RAMs' clock pins come out as the earliest sinks, about 0.2 ns ahead of the
 registers' mean arrival at the slow corner. The specification allows such early
