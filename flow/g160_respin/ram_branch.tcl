@@ -80,7 +80,7 @@ proc ram_lead {inst {wires placement}} {
     list [expr {$mean - $arrival}] $arrival $mean
 }
 
-# One trial: the buffer at the tap's driver, with the given size. On global
+# One trial: the buffer with the given size at the tap's driver. On global
 # routes the buffer is placed legally and its two nets are routed again before
 # the lead is read.
 proc ram_branch_try {inst buffer tap_name cell trial wires} {
@@ -106,9 +106,11 @@ proc ram_branch_try {inst buffer tap_name cell trial wires} {
     set result [ram_lead $inst $wires]
     lassign $result lead arrival mean
     set latest [latest_register]
-    lappend result $latest
-    puts [format "ram branch: trial %5s %-24s %-14s arrival %.3f mean %.3f lead %.3f latest register %.3f" \
-        $trial $tap_name $cell $arrival $mean $lead $latest]
+    set iterm [lindex [ram_clock_pins $inst] 0]
+    set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
+    lappend result $latest $slew
+    puts [format "ram branch: trial %5s %-24s %-14s arrival %.3f mean %.3f lead %.3f latest register %.3f slew %.3f" \
+        $trial $tap_name $cell $arrival $mean $lead $latest $slew]
     return $result
 }
 
@@ -162,6 +164,27 @@ proc ram_branch {inst} {
     return $buffer
 }
 
+# How far a trial is from the aim. The lead is taken as it will route, by the
+# drop of the wires at hand. Its distance from the aim counts, and so does any
+# delay it gives the latest register. A lead under the floor, or over the
+# ceiling that the skew target leaves this RAM, costs half a nanosecond more,
+# and a clock pin slower than the slew bound a whole one, so that such trials
+# are taken only if no other is at hand.
+proc ram_branch_miss {lead drop mean latest latest_before slew} {
+    global ram_branch_lead_min_ns ram_branch_lead_max_ns ram_branch_skew_target_ns ram_branch_slew_max_ns
+    set routed [expr {$lead - $drop}]
+    set aim [expr {($ram_branch_lead_min_ns + $ram_branch_lead_max_ns) / 2}]
+    set ceiling [expr {$ram_branch_skew_target_ns - ($latest - $mean) - 0.005}]
+    set miss [expr {abs($routed - $aim) + max(0.0, $latest - $latest_before)}]
+    if {$routed < $ram_branch_lead_min_ns + 0.005 || $routed > $ceiling} {
+        set miss [expr {$miss + 0.5}]
+    }
+    if {$slew > $ram_branch_slew_max_ns} {
+        set miss [expr {$miss + 1.0}]
+    }
+    return $miss
+}
+
 # Tap and size of a RAM's branch buffer, by trial on the given wires, aimed
 # at the window's middle plus the drop that those wires show against routed
 # ones
@@ -185,7 +208,8 @@ proc ram_branch_choose {inst buffer wires drop} {
     dict for {tap_name inverted} $parity {
         if {$inverted} continue
         set tap [$block findNet $tap_name]
-        if {$tap eq $net || ([net_loads $tap] >= 8 && $tap_name ne $current)} continue
+        if {$tap eq $net || [string match ram_branch_* $tap_name]} continue
+        if {[net_loads $tap] >= 8 && $tap_name ne $current} continue
         lassign [net_driver_xy $tap] x y
         if {hypot($x - $pin_x, $y - $pin_y) / $dbu > $ram_branch_reach_um} continue
         set arrival [net_driver_arrival $tap]
@@ -199,14 +223,15 @@ proc ram_branch_choose {inst buffer wires drop} {
 
     # Trials
     # The next tap is the one whose arrival, plus the delay from tap to RAM pin
-    # that the trials so far have shown, comes nearest the aim. The middle
-    # buffer size finds the tap, and the other sizes then trim the lead there.
+    # that the trials so far have shown, comes nearest the aim. A strong buffer
+    # finds the tap, and the other sizes then trim the lead there.
     set step 0.22
     set tried {}
+    set leads {}
     set best ""
     set trials 0
-    set middle [lindex $ram_branch_cells 1]
-    while {$trials < $ram_branch_trials - [llength $ram_branch_cells] + 1} {
+    set middle $::ram_branch_search_cell
+    while {$trials < $ram_branch_trials} {
         set want [expr {$mean - $goal - $step}]
         set next ""
         foreach entry $taps {
@@ -221,31 +246,51 @@ proc ram_branch_choose {inst buffer wires drop} {
         lassign $next - tap_name tap_arrival
         lappend tried $tap_name
         incr trials
-        lassign [ram_branch_try $inst $buffer $tap_name $middle $trials $wires] lead arrival mean latest
+        lassign [ram_branch_try $inst $buffer $tap_name $middle $trials $wires] lead arrival mean latest slew
         set step [expr {$arrival - $tap_arrival}]
-        set miss [expr {abs($lead - $goal) + max(0.0, $latest - $latest_before)}]
+        set miss [ram_branch_miss $lead $drop $mean $latest $latest_before $slew]
+        lappend leads [list $tap_name $lead $miss]
         if {$best eq "" || $miss < [lindex $best 0]} {
             set best [list $miss $tap_name $middle]
         }
-        if {$miss < 0.02} break
+        if {$miss < 0.01} break
     }
-    if {$best ne ""} {
-        set tap_name [lindex $best 1]
-        foreach cell $ram_branch_cells {
-            if {$cell eq $middle} continue
-            incr trials
-            lassign [ram_branch_try $inst $buffer $tap_name $cell $trials $wires] lead arrival mean latest
-            set miss [expr {abs($lead - $goal) + max(0.0, $latest - $latest_before)}]
-            if {$miss < [lindex $best 0]} {
-                set best [list $miss $tap_name $cell]
+
+    # Sizes on the nearest tap above the aim, which a smaller buffer slows, and
+    # on the nearest below it, which a larger one speeds up
+    set above ""
+    set below ""
+    foreach entry $leads {
+        lassign $entry tap_name lead miss
+        if {$miss >= 1.0} continue
+        if {$lead >= $goal && ($above eq "" || $lead < [lindex $above 1])} {
+            set above $entry
+        }
+        if {$lead < $goal && ($below eq "" || $lead > [lindex $below 1])} {
+            set below $entry
+        }
+    }
+    if {[lindex $best 0] >= 0.01} {
+        foreach entry [list $above $below] {
+            if {$entry eq ""} continue
+            set tap_name [lindex $entry 0]
+            foreach cell $ram_branch_cells {
+                if {$cell eq $middle} continue
+                incr trials
+                lassign [ram_branch_try $inst $buffer $tap_name $cell $trials $wires] lead arrival mean latest slew
+                set miss [ram_branch_miss $lead $drop $mean $latest $latest_before $slew]
+                if {$miss < [lindex $best 0]} {
+                    set best [list $miss $tap_name $cell]
+                }
             }
         }
     }
+
     if {$best eq ""} {
         error "ram branch: no tap found for [$inst getName]"
     }
     lassign $best miss tap_name cell
-    lassign [ram_branch_try $inst $buffer $tap_name $cell final $wires] lead arrival mean latest
+    lassign [ram_branch_try $inst $buffer $tap_name $cell final $wires] lead arrival mean latest slew
     puts [format "ram branch: %s on %s through %s (%s), lead %.3f ns on %s wires" \
         [$inst getName] $tap_name [$buffer getName] $cell $lead [string map {_ " "} $wires]]
     set lower [expr {$ram_branch_lead_min_ns + $drop}]
@@ -253,6 +298,10 @@ proc ram_branch_choose {inst buffer wires drop} {
     if {$lead < $lower || $lead > $upper} {
         puts [format "ram branch: WARNING %s lead %.3f ns is outside %.3f to %.3f ns" \
             [$inst getName] $lead $lower $upper]
+    }
+    if {$slew > $::ram_branch_slew_max_ns} {
+        puts [format "ram branch: WARNING %s clock pin slew %.3f ns is over %.3f ns" [$inst getName] $slew \
+            $::ram_branch_slew_max_ns]
     }
 }
 

@@ -28,8 +28,16 @@ set ram_branch_lead_max_ns 0.35
 set ram_branch_drop_ns -0.03
 set ram_branch_route_drop_ns -0.02
 set ram_branch_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ram_branch_search_cell sg13g2_buf_8
 set ram_branch_reach_um 600.0
-set ram_branch_trials 16
+
+# A branch drives a long wire from its tap, and sign-off bounds every clock
+# pin's slew at 150 ps at the typical corner. The trials read the slow corner,
+# whose slews are about 1.5 times the typical ones, so 0.20 ns there keeps
+# about 20 ps in hand.
+set ram_branch_slew_max_ns 0.20
+set ram_branch_trials 12
+set ram_branch_skew_target_ns 0.45
 
 # Stream input hold
 # The hold repair gives each stream input bit enough delay for the flat pair:
