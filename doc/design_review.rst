@@ -418,3 +418,68 @@ against release 2.1 as signed off and the kit's RAM Liberty files.
        asynchronous forms are recorded as considered and not taken.
      - lockstep of the 2.2 hand-off netlist; the bench's ``reset`` and ``groups``
        runs over 128 seeds on the 2.2 RTL; specification section Release 2.2
+
+Release 2.3
+-----------
+
+Release 2.3 lays the grade out again with 2.2's fix in the RTL and the 2.1 base's tree
+and stream hold repaired (nembus-aoa specification, section Release 2.3). Its plan was
+reviewed against the tree-skew record of 2.1, the 2.2 ECO stage and the reset check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 32 25
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The RAM lead window and the skew target contradict each other. Skew is the
+       earliest sink's RAM lead plus the latest register's distance above that RAM's
+       read registers' mean (0.08 to 0.11 ns on 2.0's tree), so a lead of 0.40 ns,
+       inside the old window, gives 0.48 to 0.51 ns of skew against 0.45 ns.
+     - serious
+     - The lead's ceiling follows from the skew target, about 0.35 ns, and the
+       branch step aims at 0.325 ns. The check prints each RAM's exact ceiling. The
+       floor stays 0.30 ns.
+     - own clock-tree check on the 2.3 views (skew, register spread, every RAM lead
+       against floor and ceiling), failing on 2.1's views
+   * - R2
+     - Refusing a RAM clock move cannot reach the floor in the case that caused the
+       rise: before its move the delay line led its read registers by 0.235 ns.
+     - moderate
+     - No move is refused: every RAM's clock pins go on a branch buffer of their own
+       that clocks no register, and the read registers' mean and the latest register
+       are measured again after every trial.
+     - the tree stage's and routing stage's branch reports; own clock-tree check on
+       2.3
+   * - R3
+     - The window is narrower than one tree level, and the plan did not say where it
+       holds. Estimated leads of 0.25 to 0.41 ns routed to 0.33 to 0.36 ns on 2.0.
+     - moderate
+     - The bounds hold routed, at sign-off. Each RAM's lead is set by its branch's
+       tap and buffer size, chosen on estimated wires at the tree stage and again on
+       global routes, aimed 20 ps below the window's middle by the offset that the
+       first 2.3 layout measured.
+     - first 2.3 layout record (estimated, global-route and routed leads); own
+       clock-tree check
+   * - R4
+     - The spare pin-access count named only a free Metal2 pad, and nothing showed it
+       failing on a layout with a shut-in pin.
+     - minor
+     - The count uses the 2.2 ECO stage's three conditions, and the routing stage
+       holds a Via1 site at every open spare pin.
+     - spare report on 2.3 (none without a site), failing on 2.1's routed DEF at
+       ``spare_pilot_loop_2_delay`` under ``clknet_leaf_159_clk`` and on bad copies
+   * - R5
+     - The reset check could not both fail on 2.2's netlist and keep passing in 2.2's
+       own sign-off, which ``make signoff`` still runs.
+     - minor
+     - The check has a 2.3 mode (``B_MEN`` falls with the reset, no clear arc reaches
+       ``B_ADDR``) beside its unchanged 2.2 mode.
+     - reset check in both modes in ``make signoff``: the 2.3 mode fails on 2.2's
+       views (clear arcs from 16 registers) and 2.1's (no reset path to ``B_MEN``);
+       on the synthesized 2.3 netlist the 16 registers that reach ``B_ADDR`` have
+       their reset pins tied off

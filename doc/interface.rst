@@ -470,6 +470,11 @@ moment, about one reset in 256, both ports address row 254 and the read is
 undefined. No result depends on it, because the read register holds zero until the
 line has been written again.
 
+From release 2.3 on, the read address also stays where it is until the first edge in
+reset. The write address and the active ``DELAY`` clear at that edge instead of as the
+reset asserts, so the read address becomes 254 only after it, with the read port
+already off. Nothing changes at the ports.
+
 Where requests meet
 -------------------
 
@@ -499,5 +504,6 @@ Where requests meet
    * - BIST write and read on one row in one cycle
      - the read returns the new data
    * - reset with the delay line's write port on row 254
-     - from release 2.2, the write completes and the read port is off; in 1.0 to 2.1
-       both ports address row 254 and the read is undefined
+     - from release 2.2, the write completes and the read port is off, and from 2.3
+       the read address holds until that edge; in 1.0 to 2.1 both ports address row
+       254 and the read is undefined

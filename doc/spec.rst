@@ -1259,3 +1259,199 @@ nets into the 2.1 DEF and keeps every other line of it, and
 ``flow/g160_eco2/final.tcl`` makes the database, netlist, parasitics and reports. The
 sign-off configuration is ``signoff/nembus_aoa_g160_eco2.toml`` and the views are in
 ``build/g160_eco2/views``. No file of release 2.2 is an input of a 1.0 to 2.1 stage.
+
+Release 2.3
+-----------
+
+Release 2.3 is the grade's next all-layer base. It carries 2.2's fix in the RTL,
+is laid out again from synthesis with 2.1's floorplan and spares, and repairs the two
+weaknesses of the 2.1 base at their causes: the clock skew, which rose from 2.0's
+0.443 ns to 0.532 ns, and the stream hold margin of two neighbours, 21 ps above the
+grade's 0.30 ns neighbour skew where the integration notes keep 60 ps. Its function at
+the ports is release 1.1's, cycle for cycle, and its ports, pins and outline are
+1.0's. Releases 1.0 to 2.2 keep their sources and rebuild as they were.
+
+The read port at reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two patches on the grade's copy make the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - change
+   * - ``grade/g160_respin/1_read_enable.patch``
+     - ``b_men = ram_enable && rst_n`` in the pilot loop, as in 2.2, with ``rst_n``
+       the synchronised reset
+   * - ``grade/g160_respin/2_read_address.patch``
+     - ``write_address`` in the pilot loop and the ``DELAY`` field of
+       ``active_stored`` in the configuration unit clear at a clock edge instead of
+       as the reset asserts
+
+The read address (``write_address - cfg_delay``) is formed from those two registers
+alone, so it now changes only after a clock edge. No clear arc of any register reaches
+``B_ADDR``, the enable needs no lead over the address, and the fix rests on nothing in
+the layout. ``B_MEN`` still falls as the reset asserts, so at the first edge in reset
+port B is off and port A completes its write. ``line_filled`` and the other fields of
+``active_stored`` keep their asynchronous clear, since they do not reach the read
+address, and both changed registers keep their names.
+
+The configuration unit's clock gate already opens while the reset is low, so the
+active ``DELAY`` takes its reset value of 2 at the first edge in reset, as the write
+address takes 0. The synchroniser holds the reset low inside the block for at least
+two edges after ``rst_n`` rises, so even a pulse shorter than a cycle clears both
+registers before release. In test mode the synchroniser is bypassed, and a pulse
+between two edges leaves them as they were. Scan does not rely on them.
+
+We took the clear at an edge over the other form, a register at ``B_ADDR`` without
+reset loaded every cycle with the next read address. That register needs the next
+value of the active ``DELAY``, which the configuration unit decides from the packet
+decode, the load condition and its clock gate's enable. The pilot loop would need a
+copy of that decision through a new port, eight more flops and a second path from the
+packet decode to the RAM, and a copy that disagreed in one cycle would read a wrong
+row. The clear at an edge changes the reset style of 16 registers and adds none.
+
+The delay field is written by a process of its own, apart from the other fields of
+``active_stored``. Verilator warns that the variable has two driving processes
+(MULTIDRIVEN). They drive different bits, and synthesis and both simulators build
+the same register.
+
+In the table below, edge r is the first edge in reset, e1 and e2 the first two edges
+that sample ``rst_n`` high (nembus-aoa interface, section Reset), and y the first edge
+that samples ``mbist_en`` low again. W is the write address and D the active ``DELAY``
+just before the reset, so port A holds row W - 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - release 1.1
+     - release 2.2
+     - release 2.3
+   * - r
+     - port A writes row W - 1, port B reads row 254
+     - port A writes row W - 1, port B is off, its address already 254
+     - port A writes row W - 1, port B is off, its address still W - D
+   * - r + 1 to e2
+     - both ports off, write address 0, read address 254
+     - as 1.1
+     - as 1.1, except that a_addr is W at edge r + 1 (port A off)
+   * - e3
+     - ``ram_enable`` rises, write address 1, a_addr 0
+     - as 1.1
+     - as 1.1
+   * - e4
+     - port A writes row 0, port B reads row 255
+     - as 1.1
+     - as 1.1
+   * - y + 3, y + 4
+     - as e3 and e4
+     - as 1.1
+     - as 1.1
+
+Memory test clears both registers at an edge in every release, so leaving it is
+unchanged, and a ``DELAY`` write while scans run moves the read address after the edge
+that loads the active copy, as before. Between 2.2 and 2.3 the RAM's pins differ only
+where the port concerned is off and in the first two cycles after power-up, where the
+two address registers are unknown until the first edge in reset. Every enabled access,
+and so every row that port B reads, is the same, and nothing changes at the ports.
+
+The clock tree
+~~~~~~~~~~~~~~
+
+The tree-skew record of 2.1 (run ``g160s-tree-skew``) found two causes at the tree
+stage. The RAM clock step of 2.0 and 2.1 moved each RAM clock pin one buffer nearer
+the root, and in 2.1 three RAMs' pins landed on nets that also clock registers, which
+made the delay line's read registers the latest sinks (about 49 ps of the 89 ps rise).
+And the builder clustered the whole tree differently with the same settings (about
+40 ps).
+
+The own clock-tree check takes skew as the latest register clock pin less the earliest
+sink, and the earliest sink is a RAM clock pin. The skew is therefore that RAM's lead
+over its read registers' mean plus the latest register's distance above that mean,
+0.08 to 0.11 ns on 2.0's tree. The lead's ceiling follows from the skew target: with
+0.45 ns of skew it is about 0.35 ns, and each RAM's exact ceiling is 0.45 ns less the
+latest register's distance above its read registers' mean, which the check prints.
+The floor stays 0.30 ns, the early clock that a RAM read needs at 6.25 ns (section
+Release 2.0). One level of the tree moved the delay line's lead by 0.149 ns in 2.1,
+wider than this window, so the lead is set by buffers, not by whole levels.
+
+In 2.3 every RAM's clock pins hang on a branch of their own: one buffer that drives
+that RAM's clock pins and nothing else. The buffer sits at its tap, a tree net reached
+from ``clk`` through buffers and an even number of inverters with room for one more
+load, and drives the wire to the RAM, so the tree sees one small load. Tap and buffer
+size are chosen by trial. After every trial the step measures again the RAM's lead
+over its read registers' mean, the latest register arrival and the slew at the RAM's
+clock pin, since taking the RAM off its leaf and loading the tap move the first two and
+the long wire sets the third. A trial is scored by the distance of its lead, taken as
+it will route, from the middle of the window (0.325 ns), plus any delay that it gives
+the latest register. A lead under the floor or over the RAM's ceiling, and a slew over
+0.20 ns at the slow corner (sign-off bounds clock pins at 150 ps at the typical
+corner, about 1.5 times faster), cost so much more that such a trial is taken only if
+no other is at hand. The taps are found with an ``sg13g2_buf_8``, and the other sizes
+are then tried on the nearest tap above the aim and the nearest below it.
+
+The choice is made at the tree stage on estimated wires and made again, tap and size,
+on the global routes after their hold repair, because the estimate missed the routed
+leads by up to 0.05 ns in the first layouts while routed leads came out 15 to 28 ps
+above global-route ones (run ``g160r-first``). The taps of this tree give leads in two
+bands on global routes, about 0.26 and about 0.34 ns, and buffer sizes move a lead by
+tens of picoseconds on a long wire, so the leads land near the upper band. Each
+stays under its ceiling, which the check prints.
+
+The sink clusters are bounded by the stage's settings. 2.0's leaves span a median of
+60 um and 90% of them less than 91 um (half perimeter of the sinks), 2.1's a median of
+48 um. A tree-stage trial on the 2.3 placement with no bound and with diameters of 60,
+91, 120 and 150 um (run ``g160r-first``) showed that the builder packs clusters far
+tighter than the bound once one is given (median 38 to 46 um half perimeter), and that
+the register spread is smallest with a bound. Taken through routing, 120 um gave less
+register spread than 91 um, so the stage uses 120 um with at most 8 sinks a leaf.
+
+Targets of 2.3, beside the locked limits, routed and at sign-off in the own clock-tree
+check at the slow corner: skew at most 0.45 ns; the register clock pins' spread at
+most 0.15 ns (2.0: 0.133 ns, 2.1: 0.213 ns); every RAM clock pin at least 0.30 ns
+ahead of its read registers' mean and no further ahead than its ceiling; insertion at
+most 2.7 ns.
+
+The stream's hold
+~~~~~~~~~~~~~~~~~
+
+Two abutted instances are one block twice, so the west neighbour launches ``sin_X``
+exactly as the block launches ``sout_X``. Before each hold repair, at the tree stage
+and on global routes, the early input delay of each of the 131 stream input bits is
+set to the block's own ``sout_X`` arrival at the fast corner, counted from the port
+budgets' reference, less the target of 0.36 ns. The repair then pads every bit that
+the flat pair would leave below the target, with the repair's own margin of 0.1 ns on
+top, and the constraints are read again after it. The target is the grade's 0.30 ns of
+neighbour skew with the 60 ps that the integration notes keep, and the own abutment
+checks hold two 2.3 instances to it at the fast corner, flat and on the models.
+
+The spares
+~~~~~~~~~~
+
+The spare set, its 36 groups and their placement follow 2.1's step and the table of
+section Release 2.1. A metal-only change reaches a spare pin through a Via1 whose
+Metal1 pad lies inside the pin and whose cut and Metal2 pad are clear of other nets'
+wires and vias, the three conditions of the 2.2 ECO stage. On 2.1's routed DEF 30 of
+the 1,476 spare pins have no such site, ``spare_pilot_loop_2_delay`` under
+``clknet_leaf_159_clk`` among them. In 2.3 the routing stage holds one site at every
+open spare pin with a Metal2 obstruction of the pad's size plus spacing, through global
+and detailed routing, and takes the obstructions out once the wires are in. The spare
+report counts the pins without a site after routing, target none. A tied input whose
+tie wire already has a Via1 on the pin counts as having a site, since a change keeps
+that via.
+
+How release 2.3 is built
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Make copies the grade's sources with ``grade/g160_respin/*.patch`` on top into
+``build/g160_respin/src`` and synthesizes the copy at 6.25 ns. The floorplan, scan,
+grid and placement stages are 2.1's scripts, spare step included, run with the build
+folder ``build/g160_respin``. The tree stage is ``flow/g160_respin/cts.tcl`` (with
+``ram_branch.tcl``, ``stream_hold.tcl`` and ``tree_report.tcl``) and the routing stage
+``flow/g160_respin/route.tcl`` (with ``spare_access.tcl``), both reading
+``flow/g160_respin/settings.tcl`` after the grade's settings. The final and GDS stages
+are the grade's. The sign-off configuration is ``signoff/nembus_aoa_g160_respin.toml``
+and the views are in ``build/g160_respin/views``. No file of release 2.3 is an input
+of a 1.0 to 2.2 stage.
