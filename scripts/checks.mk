@@ -206,7 +206,7 @@ SCAN_EN_CHECK = SCAN_EN_NETLIST=$(VIEWS)/nembus_aoa.v SCAN_EN_SPEF=$(VIEWS)/nemb
     SCAN_EN_SDC=$(SDC_DIR)/shift.sdc SCAN_EN_CORNER=$(1) SCAN_EN_SWITCH_NS=$(2) SCAN_EN_WORK=$(CHECKS)/scan_enable \
     timeout $(CHECK_TIMEOUT) sta -no_splash -threads 2 -exit scripts/check_scan_enable.tcl
 
-.PHONY: check-scan-enable check-scan-enable-negative
+.PHONY: check-scan-enable check-scan-enable-negative check-scan-enable-fast-negative
 
 check-scan-enable: $(SCAN_EN_INPUTS) $(SDC_DIR)/shift.sdc scripts/check_scan_enable.tcl
 	@mkdir -p $(CHECKS)/scan_enable
@@ -220,3 +220,10 @@ check-scan-enable-negative: $(SCAN_EN_INPUTS) $(SDC_DIR)/shift.sdc scripts/check
 	@mkdir -p $(CHECKS)/scan_enable
 	$(call SCAN_EN_CHECK,slow,0.0) > $(CHECKS)/scan_enable/at_edge.log 2>&1; \
 	    $(call check_failed,$(CHECKS)/scan_enable/at_edge.log,FAIL scan_enable: scan_en switching 0.000 ns after a clk edge is outside)
+
+# The same at the fast corner, for a block whose slow corner takes a switch at
+# the edge itself
+check-scan-enable-fast-negative: $(SCAN_EN_INPUTS) $(SDC_DIR)/shift.sdc scripts/check_scan_enable.tcl
+	@mkdir -p $(CHECKS)/scan_enable
+	$(call SCAN_EN_CHECK,fast,0.0) > $(CHECKS)/scan_enable/at_edge_fast.log 2>&1; \
+	    $(call check_failed,$(CHECKS)/scan_enable/at_edge_fast.log,FAIL scan_enable: scan_en switching 0.000 ns after a clk edge is outside)
