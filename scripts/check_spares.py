@@ -1066,8 +1066,9 @@ class Checker:
         self.report.info(f"used {spare.instance} {spare.master} ({record.role}): "
                          + (", ".join(notes) if notes else "no pin as the record gives it"))
 
-    # Clock-tree leaf: a net driven by one buffer whose input reaches port clk through buffers
-    # alone, that drives no further buffer and clocks at least one register that is not a spare.
+    # Clock-tree leaf: a net driven by one buffer or inverter whose input reaches port clk through
+    # buffers and inverters, an even number of inverters in all, and that drives no further cell of
+    # the tree. A tree built with bounded clusters can give a spare flop a leaf of its own.
     def clock_leaf(self, instance):
         net = self.net_of(instance, "CLK")
         if net is None:
@@ -1079,21 +1080,24 @@ class Checker:
             return None, f"CLK is on {net}, driven by port {drivers[0][1]}, not by a buffer of the tree"
         buffer = drivers[0][0]
         loads = self.loads(net)
-        if any(self.cell(i).is_buffer() for i, p in loads):
+        if any(self.cell(i).passes() for i, p in loads if self.cell(i) is not None):
             return None, f"CLK is on {net}, which drives further buffers of the tree"
         registers = [i for i, p in loads if p == "CLK" and i not in self.planned and self.cell(i).is_register()]
-        if not registers:
-            return None, f"CLK is on {net}, which clocks no other register"
         current = buffer
+        inverters = 0
         for _ in range(TREE_DEPTH):
             cell = self.cell(current)
-            if cell is None or not cell.is_buffer():
+            if cell is None or not cell.passes():
                 return None, f"CLK is on {net}, behind {current} ({self.design.masters.get(current)}), not a buffer"
+            if cell.inverting():
+                inverters += 1
             source = self.net_of(current, cell.signals("INPUT")[0])
             upstream = self.drivers(source) if source else []
             if len(upstream) != 1:
                 return None, f"CLK is on {net}, whose tree breaks at {source}"
             if upstream[0] == ("PIN", CLOCK_PORT):
+                if inverters % 2:
+                    return None, f"CLK is on {net}, behind {inverters} inverters from {CLOCK_PORT}, inverted"
                 return net, f"{net} from {buffer} with {len(registers)} other registers"
             if upstream[0][0] == "PIN":
                 return None, f"CLK is on {net}, which comes from port {upstream[0][1]}"

@@ -29,7 +29,7 @@ proc clock_tree_synthesis {args} {
     foreach inst $rams buffer $buffers {
         ram_branch_choose $inst $buffer placement $::ram_branch_drop_ns
     }
-    set_dont_touch $buffers
+    set_dont_touch [get_cells ram_branch_*]
     estimate_parasitics -placement
     ram_clock_report $rams $build/reports/cts_ram_clock.rpt
     tree_report $build/reports/cts_tree_branches.rpt

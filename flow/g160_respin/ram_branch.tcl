@@ -80,25 +80,58 @@ proc ram_lead {inst {wires placement}} {
     list [expr {$mean - $arrival}] $arrival $mean
 }
 
-# One trial: the buffer with the given size at the tap's driver. On global
-# routes the buffer is placed legally and its two nets are routed again before
-# the lead is read.
-proc ram_branch_try {inst buffer tap_name cell trial wires} {
+# One trial: the buffer with the given size at the tap's driver, or, given two
+# sizes, that buffer and a second one at the RAM's edge that drives the clock
+# pins. On global routes the buffers are placed legally and their nets are
+# routed again before the lead is read.
+proc ram_branch_try {inst buffer tap_name cells trial wires} {
     set block [ord::get_db_block]
+    set db [ord::get_db]
     set tap [$block findNet $tap_name]
     set input [$buffer findITerm A]
+    set far_net [[$buffer findITerm X] getNet]
+    set near [$block findInst [$buffer getName]_near]
     if {$wires eq "global_routing"} {
         $::ram_branch_router -start_incremental
     }
     if {[$input getNet] ne "NULL"} {
         $input disconnect
     }
+    lassign $cells cell near_cell
     if {[[$buffer getMaster] getName] ne $cell} {
-        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        $buffer swapMaster [$db findMaster $cell]
     }
     lassign [net_driver_xy $tap] x y
     $buffer setLocation $x $y
     $input connect $tap
+
+    # Second stage
+    if {$near_cell ne "" && $near eq "NULL"} {
+        set near [odb::dbInst_create $block [$db findMaster $near_cell] [$buffer getName]_near]
+        set near_net [odb::dbNet_create $block [$buffer getName]_near_clk]
+        $near_net setSigType CLOCK
+        lassign [ram_edge_xy $inst] x y
+        $near setLocation $x $y
+        $near setPlacementStatus PLACED
+        foreach iterm [ram_clock_pins $inst] {
+            $iterm disconnect
+            $iterm connect $near_net
+        }
+        [$near findITerm A] connect $far_net
+        [$near findITerm X] connect $near_net
+    } elseif {$near_cell ne ""} {
+        if {[[$near getMaster] getName] ne $near_cell} {
+            $near swapMaster [$db findMaster $near_cell]
+        }
+    } elseif {$near ne "NULL"} {
+        set near_net [[$near findITerm X] getNet]
+        foreach iterm [ram_clock_pins $inst] {
+            $iterm disconnect
+            $iterm connect $far_net
+        }
+        odb::dbInst_destroy $near
+        odb::dbNet_destroy $near_net
+    }
     if {$wires eq "global_routing"} {
         detailed_placement
         $::ram_branch_router -end_incremental
@@ -109,9 +142,20 @@ proc ram_branch_try {inst buffer tap_name cell trial wires} {
     set iterm [lindex [ram_clock_pins $inst] 0]
     set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
     lappend result $latest $slew
-    puts [format "ram branch: trial %5s %-24s %-14s arrival %.3f mean %.3f lead %.3f latest register %.3f slew %.3f" \
-        $trial $tap_name $cell $arrival $mean $lead $latest $slew]
+    puts [format "ram branch: trial %5s %-24s %-28s arrival %.3f mean %.3f lead %.3f latest register %.3f slew %.3f" \
+        $trial $tap_name [join $cells +] $arrival $mean $lead $latest $slew]
     return $result
+}
+
+# A place just off the RAM's edge at its clock pins
+proc ram_edge_xy {inst} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    lassign [iterm_center [lindex [ram_clock_pins $inst] 0]] pin_x pin_y
+    set box [$inst getBBox]
+    if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+        return [list $pin_x [expr {[$box yMin] - int(8.0 * $dbu)}]]
+    }
+    list $pin_x [expr {[$box yMax] + int(8.0 * $dbu)}]
 }
 
 # Latest register clock pin, RAMs aside
@@ -185,7 +229,7 @@ proc ram_branch_miss {lead drop mean latest latest_before slew} {
     return $miss
 }
 
-# Tap and size of a RAM's branch buffer, by trial on the given wires, aimed
+# Tap and sizes of a RAM's branch, by trial on the given wires, aimed
 # at the window's middle plus the drop that those wires show against routed
 # ones
 proc ram_branch_choose {inst buffer wires drop} {
@@ -286,13 +330,40 @@ proc ram_branch_choose {inst buffer wires drop} {
         }
     }
 
+    # Two stages
+    # Where no single buffer lands the lead inside the window, a second buffer
+    # at the RAM takes a stage's delay off the taps that lead too far.
+    if {[lindex $best 0] >= 0.5} {
+        set farther {}
+        foreach entry $leads {
+            lassign $entry tap_name lead miss
+            if {$miss >= 1.0 || $lead < $goal + 0.02} continue
+            lappend farther [list [expr {abs($lead - $goal - 0.07)}] $tap_name]
+        }
+        set near_trials 0
+        foreach entry [lsort -real -index 0 $farther] {
+            set tap_name [lindex $entry 1]
+            foreach near_cell $::ram_branch_near_cells {
+                if {$near_trials >= $::ram_branch_near_trials} break
+                incr near_trials
+                incr trials
+                set cells [list $middle $near_cell]
+                lassign [ram_branch_try $inst $buffer $tap_name $cells $trials $wires] lead arrival mean latest slew
+                set miss [ram_branch_miss $lead $drop $mean $latest $latest_before $slew]
+                if {$miss < [lindex $best 0]} {
+                    set best [list $miss $tap_name $cells]
+                }
+            }
+        }
+    }
+
     if {$best eq ""} {
         error "ram branch: no tap found for [$inst getName]"
     }
     lassign $best miss tap_name cell
     lassign [ram_branch_try $inst $buffer $tap_name $cell final $wires] lead arrival mean latest slew
     puts [format "ram branch: %s on %s through %s (%s), lead %.3f ns on %s wires" \
-        [$inst getName] $tap_name [$buffer getName] $cell $lead [string map {_ " "} $wires]]
+        [$inst getName] $tap_name [$buffer getName] [join $cell +] $lead [string map {_ " "} $wires]]
     set lower [expr {$ram_branch_lead_min_ns + $drop}]
     set upper [expr {$ram_branch_lead_max_ns + $drop}]
     if {$lead < $lower || $lead > $upper} {
@@ -317,8 +388,8 @@ proc ram_branch_trim {} {
         if {$buffer eq "NULL"} {
             error "ram branch: [$inst getName] has no branch buffer"
         }
-        unset_dont_touch [get_cells [$buffer getName]]
+        unset_dont_touch [get_cells [$buffer getName]*]
         ram_branch_choose $inst $buffer global_routing $ram_branch_route_drop_ns
-        set_dont_touch [get_cells [$buffer getName]]
+        set_dont_touch [get_cells [$buffer getName]*]
     }
 }

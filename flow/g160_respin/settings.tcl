@@ -38,6 +38,8 @@ set ram_branch_reach_um 600.0
 set ram_branch_slew_max_ns 0.20
 set ram_branch_trials 12
 set ram_branch_skew_target_ns 0.45
+set ram_branch_near_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set ram_branch_near_trials 9
 
 # Stream input hold
 # The hold repair gives each stream input bit enough delay for the flat pair:
