@@ -130,10 +130,10 @@ views-g160r: $(G160R_PD)/final.gds
 # The 2.3 views take a switch of scan_en at the clk edge itself at the slow
 # corner (their window opens at -0.045 ns), so their bad input for the
 # scan-enable check is that switch at the fast corner.
-G160R_CHECKS := $(patsubst check-scan-enable-negative,check-scan-enable-fast-negative,$(G160_CHECKS))
+G160R_GRADE_CHECKS := $(patsubst check-scan-enable-negative,check-scan-enable-fast-negative,$(G160_CHECKS))
 
 checks-g160r: views-g160r $(G160R)/design.json
-	@for step in $(G160R_CHECKS); do \
+	@for step in $(G160R_GRADE_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step $(G160R_VIEW_VARS) $(G160R_CHECK_INPUTS) CHECK_RTL="$(G160R_RTL)" \
 	        || { echo "signoff: own check $$step on 2.3 failed"; exit 1; }; \
 	done
