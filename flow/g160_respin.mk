@@ -128,7 +128,7 @@ views-g160r: $(G160R_PD)/final.gds
 	$(MAKE) --no-print-directory views $(G160R_VIEW_VARS)
 
 # The 2.3 views take a switch of scan_en at the clk edge itself at the slow
-# corner (their window opens at -0.045 ns), so their bad input for the
+# corner (their window opens just below 0 ns), so their bad input for the
 # scan-enable check is that switch at the fast corner.
 G160R_GRADE_CHECKS := $(patsubst check-scan-enable-negative,check-scan-enable-fast-negative,$(G160_CHECKS))
 
