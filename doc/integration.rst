@@ -842,3 +842,75 @@ the used spares, the enable net that now also feeds the AND, the two reset nets 
 feed the AND and the delay cells, the five reset nets that lost the sixteen delayed
 registers and five tie nets of the used spares' groups. Run g160e2-first lists them
 with their lengths. No clock net changed.
+
+Release 2.3, the grade's next base
+----------------------------------
+
+Release 2.3 is a new layout of the grade in the outline of 1.0, with 1.0's ports,
+pins, pin order and keep-out, 2.1's spare groups and the function of 1.1 at the ports,
+cycle for cycle. ``make views-g160r`` builds its views into ``build/g160_respin/views``
+under the same file names. Its LEF equals 2.1's in outline, pins, pin order, supply
+pins and keep-out (``check-lef-compare-g160`` against the 2.1 LEF), and its antenna
+figures follow its own wires. A chip that has made 2.1 or 2.2 remakes every mask for
+2.3, since cells, fill and wires are laid out anew.
+
+Its clock tree reaches every flop and memory clock pin from the ``clk`` pin in these
+delays, in run g160r-first (own clock-tree check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest sink
+     - latest sink
+     - skew
+   * - slow
+     - 0.779 ns
+     - 1.220 ns
+     - 0.442 ns
+   * - fast
+     - 0.320 ns
+     - 0.514 ns
+     - 0.194 ns
+
+The earliest sinks are the RAM clock pins, each on a branch buffer of its own, which
+lead their read registers by 0.349 to 0.370 ns at the slow corner. The register clock
+pins lie within 0.130 ns of each other. The hand-off SDCs take the mean arrival as
+1.14 ns at the slow corner and 0.48 ns at the fast one.
+
+Two abutted 2.3 instances give these worst stream slacks (run g160r-first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, flat
+     - hold, flat
+     - setup, models
+     - hold, models
+   * - slow
+     - 3.767 ns
+     - 1.213 ns
+     - 3.750 ns
+     - 1.230 ns
+   * - fast
+     - 5.109 ns
+     - 0.458 ns
+     - 5.103 ns
+     - 0.465 ns
+
+The stream inputs' hold was repaired to the flat pair's fast-corner figure, so the
+fast hold slack no longer binds as in 2.0 and 2.1. With the 60 ps kept for the chip's
+extraction and clock slew, two 2.3 neighbours tolerate up to 0.39 ns of skew between
+their ``clk`` pins in either direction. The grade's 0.30 ns bound holds with 0.1 ns to
+spare, and the own abutment checks of 2.3 fail below 0.36 ns. Where a chip may take
+2.1 or 2.2 in the same row, their 0.25 ns still applies.
+
+At 2.3's ``scan_en`` pin the switch must come at least -0.041 ns (slow corner) and at
+most 35.706 ns after a rising ``clk`` edge, and at the fast corner between 0.053 and
+38.302 ns (``check-scan-enable`` on the 2.3 views). A switch at the falling edge, 20 ns
+in, meets both. The scan chains hold 503 or 504 flops, as in 2.1.
+
+At reset, the delay line's read port is off from the reset's assertion, as in 2.2,
+and its read address changes only after the first edge in reset (nembus-aoa
+interface, section Reset). Nothing changes at the ports.

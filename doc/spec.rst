@@ -1394,11 +1394,14 @@ are then tried on the nearest tap above the aim and the nearest below it.
 
 The choice is made at the tree stage on estimated wires and made again, tap and size,
 on the global routes after their hold repair, because the estimate missed the routed
-leads by up to 0.05 ns in the first layouts while routed leads came out 15 to 28 ps
+leads by up to 0.05 ns in the first layouts while routed leads came out 9 to 30 ps
 above global-route ones (run ``g160r-first``). The taps of this tree give leads in two
 bands on global routes, about 0.26 and about 0.34 ns, and buffer sizes move a lead by
 tens of picoseconds on a long wire, so the leads land near the upper band. Each
-stays under its ceiling, which the check prints.
+stays under its ceiling, which the check prints. Where no single buffer lands a lead
+inside the window, the step tries a second buffer at the RAM's edge on the taps that
+lead too far, which takes a stage's delay off them. The branch still clocks no
+register.
 
 The sink clusters are bounded by the stage's settings. 2.0's leaves span a median of
 60 um and 90% of them less than 91 um (half perimeter of the sinks), 2.1's a median of
@@ -1441,6 +1444,15 @@ and detailed routing, and takes the obstructions out once the wires are in. The 
 report counts the pins without a site after routing, target none. A tied input whose
 tie wire already has a Via1 on the pin counts as having a site, since a change keeps
 that via.
+
+The bounded clusters give ten of the 36 spare flops a leaf of their own, and many
+leaves of 2.3's tree hang from pairs of inverters. The spare check of 2.1 asked for a
+leaf driven through buffers alone that also clocks a register, which 2.1's tree
+happened to give. For 2.3 it asks for what the clock needs: a leaf that reaches
+``clk`` through buffers and an even number of inverters and drives no further cell of
+the tree. Moving the lone spare flops onto register leaves was tried, and put long
+wires on late leaves, which widened the register spread past its bound (run
+``g160r-first``).
 
 How release 2.3 is built
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -273,6 +273,72 @@ are shown directly:
 
 The mutant draw on the 2.2 copy is sign-off's, over the changed RTL.
 
+Release 2.3
+-----------
+
+Release 2.3 carries 2.2's read enable in the RTL and makes the read address change
+only after an edge (specification, section Release 2.3). It runs release 1.1's bench
+and model unchanged on its own copy of the sources, with ``groups`` at seeds 5 and 6
+as an extra bench run in its sign-off configuration, as 2.2 has. Its own checks, all
+in ``make signoff-2.3`` and seen to fail on their bad inputs, are these (figures from
+run ``g160r-first`` on the layout of commit 094ef9a):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - on 2.3
+     - bad input that must fail
+   * - seed sweep (``g160r-seeds``): ``groups``, ``reset``, ``review``, ``saturation`` at
+       seeds 1 to 128, both simulators
+     - 1,024 of 1,024 runs pass
+     - 2.1's copy: ``groups`` 5 and 6 (sign-off's simulator), 28 and 74 (the
+       project's), same-row assertion
+   * - two-port monitor on the hand-off netlist, ``groups`` seeds 28 and 74
+     - 24,265 and 24,322 edges with both ports enabled, none on one row
+     - 2.1's routed netlist, both seeds
+   * - lockstep against 1.1's records, RTL and hand-off netlist
+     - 12 of 12 runs equal in every cycle
+     - result words one cycle late
+   * - reset check, 2.3 mode: ``B_MEN`` falls with the reset, no clear arc reaches
+       ``B_ADDR``, hold into ``B_ADDR``
+     - ``B_MEN`` 1.283 ns slow and 0.478 ns fast after the common point, 0 of the 16
+       registers behind ``B_ADDR`` with a clear, worst hold 0.608 / 0.227 ns
+     - 2.2's views (clear arcs reach ``B_ADDR``), 2.1's (no reset path to ``B_MEN``)
+   * - clock tree with 2.3's bounds at the slow corner
+     - skew 0.442 ns, register spread 0.130 ns, RAM leads 0.349 to 0.370 ns against
+       ceilings of 0.378 to 0.395 ns, insertion 1.220 ns
+     - 2.1's views (skew 0.532 ns, spread 0.213 ns)
+   * - two abutted instances, stream hold at the fast corner against 0.36 ns
+     - 0.458 ns flat, 0.465 ns on the models
+     - 2.1's views (0.321 ns flat, 0.326 ns on the models)
+   * - spare pins without a Via1 site
+     - 0 of 1,476
+     - 2.1's routed DEF (30, ``spare_pilot_loop_2_delay`` among them) and bad copies
+   * - spare check on DEF, netlist and GDS
+     - 576 spares in 36 groups as planned
+     - bad copies of the 2.3 layout, and 2.0's layout without spares
+   * - equivalence of the hand-off netlist less its 576 spares with the 2.3 RTL
+     - exit 0
+     - -
+   * - hand-off netlist against the routed database
+     - 93,237 instances and 122,926 pin connections equal
+     - 2.2's hand-off netlist
+
+The reset check's 2.3 mode proves the fix structurally. Every register in the fan-in
+of each ``B_ADDR`` bit must have its clear tied off, no gate between those registers
+and the pin may hang from the reset tree, and the timer, which follows the flops'
+clear arcs, must find no path from ``rst_n`` to any bit. With the common point held at
+0, ``B_MEN`` must come out 0. Its 2.2 mode, which measures the lead and which 2.2's
+sign-off runs, is unchanged. The simulators still cannot show a race at the reset's
+assertion, so none is claimed from simulation.
+
+The RTL change moves the Verilator build of the bench to one warning, that
+``active_stored`` has two driving processes. The mutant draw on the 2.3 copy (run
+``g160r-first``) leaves 6, 14, 17, 27, 92 and 95 of that draw, which are the changes
+of mutants 6, 13, 15, 25, 93 and 96 below at the same lines of the RTL, so their
+reasons hold for 2.3.
+
 Not covered
 -----------
 
