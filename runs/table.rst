@@ -203,3 +203,11 @@ RAMs without fill.
      - none in 2.2's ECO route; 3 tracks over planning capacity in 2.1, with free tracks
      - 0
      - 846,105 (2.1, 2.2), 836,256 (2.0), 836,090 (1.1), 833,633 (1.0)
+   * - ``g160r-first``, release 2.3, the grade's next base
+     - GDS, own checks, whole sign-off (record row missing until the release run)
+     - 0 (worst +0.365, a RAM read)
+     - 0
+     - +0.083
+     - 0 in the global router's final congestion report
+     - 0
+     - 848,032
