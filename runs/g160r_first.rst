@@ -223,11 +223,14 @@ are without a Via1 site (2.1: 30). Detailed routing ended with no violations.
 Sign-off
 --------
 
-``make signoff-2.3`` on the layout of 094ef9a ran every own check of 2.3 and then
-``signoff run signoff/nembus_aoa_g160_respin.toml`` (commit 44edf77, whose flow inputs
-equal 094ef9a's, with the grade checks' list mended): 31 checks passed, and ``record``
-failed because ``runs/signoff.csv`` had no row for the new configuration yet, which a
-run with ``--record`` writes.
+``make signoff-2.3`` at commit 094ef9a ran 2.3's own checks and then
+``signoff run signoff/nembus_aoa_g160_respin.toml`` on that layout. The grade's checks
+did not run in it: their list shared its name with the seed sweep's check folder,
+which the sweep's include set later, so the loop made that folder and nothing else.
+Commit 44edf77 renamed the list, and ``make checks-g160r`` then ran the grade's
+checks on the same build, all passing, with 18 bad inputs failing as they must. The
+sign-off passed 31 checks, and ``record`` failed because ``runs/signoff.csv`` had no
+row for the new configuration yet, which a run with ``--record`` writes.
 
 ::
 
