@@ -7,30 +7,96 @@ release 1.0, then the ECO (patched copy, resynthesis, ECO stage and GDS) and the
 of release 1.1, then the grade (patched copy, synthesis at 6.25 ns, every stage,
 GDS and views) of release 2.0, then release 2.1 on the grade's netlist with the
 spare step, its views and its spare report, and then release 2.2 (patched copy,
-resynthesis, the ECO stage on the routed 2.1 DEF, GDS and views). ``make build-1.0``
-to ``make build-2.2`` build one release each, as nembus-aoa releases describes.
+resynthesis, the ECO stage on the routed 2.1 DEF, GDS and views), and then release
+2.3 (patched copy, synthesis at 6.25 ns, every stage with 2.1's spare step, GDS,
+views and spare report). ``make build-1.0`` to ``make build-2.3`` build one release
+each, as nembus-aoa releases describes.
 
 Sign-off
 --------
 
 ``make signoff`` runs the own checks on each routed block and its views and then the
-whole sign-off of the five releases, and ``make release`` applies the release bars to
-that build. Release 2.0's own pass through placement, the spare check's bad GDS and
-the mutant draws are left to ``make signoff``, not to CI.
+whole sign-off of the six releases, and ``make release`` applies the release bars to
+that build. ``make signoff-1.0`` to ``make signoff-2.3`` do the same for one release.
+Release 2.0's own pass through placement, the spare check's bad GDS and the mutant
+draws of 1.1 to 2.3 are left to ``make signoff``, not to CI.
 
 CI
 --
 
-CI runs ``make ci``. It runs the sign-off command's function checks (lock, design,
-bench, coverage) for release 1.0 and its lock, design and bench checks on the patched
-copies of 1.1, 2.0 and 2.2 (2.2's with the ``groups`` seeds that failed on 2.1), the
-lockstep check of the 2.0 RTL against the 1.1 RTL, and for 1.0 and release 2.1 the
-flow through placement, equivalence of the placed netlist with the RTL, the sign-off
-command's early constraint check on the placed layout and the floorplan check. Then
-it runs the spare check on the routed 2.1 layout with its bad inputs (1.0's placed
-layout as the one without spares), the 2.2 ECO on the routed 2.1 layout with the mask
-list and its bad copies, and the project's own checks together with the bad inputs on
-which each must fail.
+CI runs ``make ci``. Its steps run in four lanes side by side, each lane a make of its
+own that runs its steps one after another, so that no two steps build the same file at
+once. The patched copies of the sources of 1.1, 2.0, 2.2 and 2.3 are made first,
+because several lanes read them. A step that no rule makes fails CI before any lane
+starts, so a step cannot pass with nothing done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - steps
+   * - ``mutants``
+     - the sign-off command's function checks of release 1.0 (lock, design, bench,
+       coverage) with its mutant draw, on one core
+   * - ``layouts``
+     - release 1.0 through placement with equivalence of the placed netlist, the early
+       constraint check, the floorplan check and its bad layout, and the scan,
+       utilisation and stream-pin checks on the placed layout; release 2.1 through
+       placement with equivalence, the early check and the floorplan check, then
+       routed, with the spare check and its bad inputs; the 2.2 ECO on the routed 2.1
+       layout with the mask list and its bad copies
+   * - ``g160r``
+     - the lock, design and bench checks of release 2.3, and its flow through
+       placement with the early check, the floorplan check and equivalence of the
+       placed netlist
+   * - ``function``
+     - the lock, design and bench checks of 1.1, 2.0 and 2.2 (2.2's with the ``groups``
+       seeds that failed on 2.1), the lockstep check of the 2.0 RTL against the 1.1 RTL
+       and its bad copy, and the bad inputs of the four-state reset, lane-count, scan,
+       utilisation and stream-pin checks, with the four-state and lane-count checks
+       themselves
+
+Releases 1.0, 2.1 and 2.2 share a lane because the spare check reads 1.0's placed
+layout as the one without spares beside 2.1's routed layout. Release 2.0 is not placed
+in CI, since 2.1 runs its stage scripts. The spare check's bad GDS and the mutant draws
+of 1.1 to 2.3 are left to ``make signoff``.
+
+The mutant draw runs on one core. At more cores the sign-off command's runner can
+start a bench script while a process that another of its threads has just forked
+still holds the script open for writing, and the draw then stops with "Text file
+busy". That happened once on a loaded machine. In trials on clean clones the draw
+at four cores took 2.1 minutes instead of 6.3, but CI took just as long, because the
+``layouts`` lane then slowed from 5.3 to 6.3 minutes on the shared cores.
+
+Each lane keeps its log in ``build/ci`` and prints a line for each step with its time.
+CI fails when a lane fails, once every lane has ended, and prints the end of that
+lane's log. The last line counts the steps, for example ``ci: 33 passed, 0 failed``.
+
+CI passed on a clean clone of commit 3c7faee with an empty ``HOME`` in 7.8 minutes
+(467 s). The machine has 15 cores, and a clean build's ``make signoff`` was running
+beside it, at a load average of 3 to 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - steps
+     - minutes
+   * - ``mutants``
+     - 1
+     - 7.7
+   * - ``layouts``
+     - 15
+     - 7.5
+   * - ``g160r``
+     - 5
+     - 1.7
+   * - ``function``
+     - 12
+     - 1.3
+   * - ``make ci``
+     - 33
+     - 7.8
 
 Other targets
 -------------
@@ -47,7 +113,16 @@ lanes.
 checks, each with a ``-negative`` target for its bad inputs. ``make spare-report``
 reports, by unit, the distance from every register to the nearest spare of each type,
 and the global router's free Metal2 to Metal4 tracks around each group (run
-``g160s-first``).
+``g160s-first``), and for 2.3 the spare pins without a Via1 site.
+
+Release 2.3's own checks beside the grade's are ``make check-clock-tree-g160r`` (skew,
+register spread and RAM leads against 2.3's bounds), ``check-abutment-g160r`` and
+``check-abutment-flat-g160r`` (stream hold of two 2.3 instances against 0.36 ns),
+``check-spare-access-g160r``, ``check-reset-lead-g160r``, ``g160r-seeds``,
+``check-two-port-monitor-g160r`` and the lockstep checks ``check-lockstep-rtl-g160r``
+and ``check-lockstep-netlist-g160r``, each with a ``-negative`` target for its bad
+inputs. ``make g160r-tree-trial`` reports the built trees of 2.0 and 2.1 as 2.3's tree
+stage reports its own.
 
 Views
 -----

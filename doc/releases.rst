@@ -18,14 +18,23 @@ Via1 to Metal4 alone (``flow/g160_spares/``). Release 2.2 is the first such fix:
 it disables the delay line's read port as soon as the reset asserts, so that a reset
 in mid-traffic no longer puts both ports of the two-port RAM on one row, with one
 spare AND and four spare delay cells wired in Via1 to Metal4 of the routed 2.1 layout
-(``eco/eco2/``, ``flow/g160_eco2/``). Earlier releases' scripts, constraints and
-databases are unchanged and rebuild byte-identical.
+(``eco/eco2/``, ``flow/g160_eco2/``). Release 2.3 is the grade's next all-layer base:
+2.2's gate and a read address that changes only after a clock edge, written in the
+RTL (``grade/g160_respin/``), laid out again from synthesis with 2.1's floorplan and
+spare step, sink clusters bounded at 120 um, each RAM's clock pins on a branch buffer
+of their own, the stream inputs' hold repaired to the flat pair's 0.36 ns, and a Via1
+site held free at every spare pin through routing (``flow/g160_respin/``). Earlier
+releases' scripts, constraints and databases are unchanged and rebuild
+byte-identical.
 
 Releases 1.0 to 2.2 are signed off. From a clean checkout, ``make signoff`` builds
 release 1.0, the ECO of 1.1, the grade, the grade with spares and the metal-only ECO
 of 2.2, runs the project's own checks on each routed block and its views, and ends
 ``SIGNOFF PASS`` for each of the five sign-off configurations, and ``make release``
-then applies the release bars to all five, with nothing open.
+then applies the release bars to all five, with nothing open. ``make signoff`` now
+also builds and checks release 2.3, whose release run on one clean build has not been
+made; on the working build its own checks passed and its sign-off passed 31 checks,
+failing only for want of its record row (run ``g160r-first``).
 
 Releases by commit
 ------------------
@@ -66,6 +75,11 @@ its ``make signoff`` ran.
      - ``signoff/nembus_aoa_g160_eco2.toml``
      - ``make views-g160e2``, in ``build/g160_eco2/views``
      - ``release-2.2``, with the record ``g160e2-first``
+   * - 2.3, the grade's next base, not yet released
+     - 094ef9a (layout), 3c7faee (checks)
+     - ``signoff/nembus_aoa_g160_respin.toml``
+     - ``make views-g160r``, in ``build/g160_respin/views``
+     - the record ``g160r-first``; no release run yet
 
 Release 1.0 is also tagged ``v1.0``, and its RTL was frozen at commit 9518264 (tag
 ``rtl-freeze``) with the outline fixed at a die of 1,507.20 x 1,009.26 um, which the
@@ -74,17 +88,17 @@ limits hold as a goal. Two RTL changes followed the freeze and came before relea
 multiplexer, for the equivalence check's glitch guard (run ``glitch_guard``). The top
 level stops at elaboration for a lane count other than 4 or 8, which used to build
 with receivers left undriven, and the eight-lane netlist stayed the same (run
-``lanes_4``). ``make build-1.0``, ``build-1.1``, ``build-2.0``, ``build-2.1`` and
-``build-2.2`` build each release (1.1 on 1.0's database, 2.2 on 2.1's), and
-``make signoff-1.0``, ``signoff-1.1``, ``signoff-2.0``, ``signoff-2.1`` and
-``signoff-2.2`` run each release's own checks and sign-off alone.
+``lanes_4``). ``make build-1.0``, ``build-1.1``, ``build-2.0``, ``build-2.1``,
+``build-2.2`` and ``build-2.3`` build each release (1.1 on 1.0's database, 2.2 on
+2.1's), and ``make signoff-1.0`` to ``signoff-2.3`` run each release's own checks and
+sign-off alone.
 
 Pictures
 --------
 
 ``make picture-g160s`` draws the routed block of release 2.1 and its spare groups,
-and ``make picture-g160e2`` the routed block of release 2.2 and its changed nets. The
-README shows the routed block of the newest release.
+``make picture-g160e2`` the routed block of release 2.2 and its changed nets, and
+``make picture-g160r`` the routed block of release 2.3, which the README shows.
 
 .. image:: layout_g160_spares.png
    :width: 480
@@ -109,7 +123,9 @@ from the ``release-2.0`` run at commit a5223e4, the 2.1 figures from the
 ``release-2.1`` run at commit cf51289, and the 2.2 figures from the ``release-2.2`` run
 at commit 7e4f679 (each run's ``make signoff`` and release bars), unless the row names
 another run. Release 1.0's figures are in run ``release-1.0``, and they equal 1.1's
-wherever the ECO did not change them. Runs are recorded in ``runs/``.
+wherever the ECO did not change them. Release 2.3's figures, which no release run has
+made yet, are in the README's table and in run ``g160r-first``, with a table of 2.1
+against 2.3. Runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -316,6 +332,38 @@ abutment check, two routed instances with their parasitics.
 Open items
 ----------
 
+Release 2.3
+~~~~~~~~~~~
+
+Release 2.3 closes at RTL the read port's race at reset, the 2.1 tree's skew and
+register spread (0.442 and 0.130 ns against 0.532 and 0.213 ns), its stream hold
+margin (0.458 ns flat against 0.321 ns), the spare pins shut in by wires (none against
+30), the reset check's 2.3 mode, and the mutant draw's place in CI. What stays open
+for 2.3:
+
+* The release run, ``make signoff`` with ``--record`` and ``make release`` for the six
+  configurations on one clean build, has not been made, so 2.3 has no record row and
+  is not signed off.
+* The clock bounds are met with little to spare: skew 0.442 ns against 0.45 ns, and
+  ``u_sums_0``'s lead 0.370 ns against its ceiling of 0.378 ns. This tree's taps give
+  leads in two bands on global routes (about 0.26 and 0.34 ns), buffer sizes move a
+  lead by tens of picoseconds on a long branch wire, and the clock slew bound rules out
+  the smaller sizes. A tree whose taps fall between the bands would leave more margin.
+* The RAM branch step can put a second buffer at the RAM when no single buffer lands
+  the lead in the window. The final layout did not need one, so a branch of two
+  buffers has not been taken through sign-off.
+* The bounded clusters leave ten spare flops on leaves of their own, and many leaves
+  hang from pairs of inverters. The spare check now takes both; no bad copy shows it
+  failing on an inverted leaf.
+* The ``DELAY`` field of ``active_stored`` is written by a process of its own, and
+  Verilator warns that the variable has two driving processes.
+* The reset check's 2.3 mode is structural and static; the race it rules out is not
+  simulated with delays.
+* The views rule takes its database from ``VIEWS_DB``, whose default is 1.0's. A
+  command that names another release's ``VIEWS`` without ``VIEWS_DB`` rebuilds that
+  release's views from 1.0's database; every make target names both, but a command
+  typed by hand can miss it.
+
 Release 2.2
 ~~~~~~~~~~~
 
@@ -349,10 +397,10 @@ record of 2.1's skew rise, and CI under its time. What stays open for 2.2:
   ``g160s-tree-skew``: the grade's RAM clock step put the delay line's clock pins above
   33 registers, and the builder clustered the whole tree anew. The next base should
   keep each RAM clock pin on a net of its own, and fix the stream inputs' hold delay.
-* CI leaves release 2.0 through placement and the mutant draw to ``make signoff``, and
+* CI left release 2.0 through placement and the mutant draw to ``make signoff``, and
   took 6.8 minutes on a clean clone on the machine of run release-2.2, where the same
-  steps with the draw took 13.7. It was not timed on the slower machine of release
-  2.1, so that it stays under 20 minutes there is not shown.
+  steps with the draw took 13.7. Release 2.3 put the draw back into CI, in a lane of
+  its own (nembus-aoa build and test, section CI).
 
 Release 2.1
 ~~~~~~~~~~~
