@@ -55,6 +55,20 @@ nembus_aoa_g160_eco2,setup_slack_ns,0.407725
 nembus_aoa_g160_eco2,synth_cells,29595
 nembus_aoa_g160_eco2,timed_endpoints,28861
 nembus_aoa_g160_eco2,wire_length_um,1.88196e+06
+nembus_aoa_g160_respin,bench_scan_cycles,16384
+nembus_aoa_g160_respin,cell_area_um2,555631
+nembus_aoa_g160_respin,core_area_um2,1.50207e+06
+nembus_aoa_g160_respin,die_area_um2,1.52116e+06
+nembus_aoa_g160_respin,excepted_endpoints,4186
+nembus_aoa_g160_respin,exceptions,12
+nembus_aoa_g160_respin,hold_slack_ns,0.083101
+nembus_aoa_g160_respin,max_delays_ns,24
+nembus_aoa_g160_respin,period_ns,6.25
+nembus_aoa_g160_respin,power_mw,54.2406
+nembus_aoa_g160_respin,setup_slack_ns,0.365385
+nembus_aoa_g160_respin,synth_cells,29536
+nembus_aoa_g160_respin,timed_endpoints,28813
+nembus_aoa_g160_respin,wire_length_um,1.89699e+06
 nembus_aoa_g160_spares,bench_scan_cycles,16384
 nembus_aoa_g160_spares,cell_area_um2,553704
 nembus_aoa_g160_spares,core_area_um2,1.50207e+06
