@@ -31,10 +31,10 @@ Releases 1.0 to 2.2 are signed off. From a clean checkout, ``make signoff`` buil
 release 1.0, the ECO of 1.1, the grade, the grade with spares and the metal-only ECO
 of 2.2, runs the project's own checks on each routed block and its views, and ends
 ``SIGNOFF PASS`` for each of the five sign-off configurations, and ``make release``
-then applies the release bars to all five, with nothing open. ``make signoff`` now
-also builds and checks release 2.3, whose release run on one clean build has not been
-made; on the working build its own checks passed and its sign-off passed 31 checks,
-failing only for want of its record row (run ``g160r-first``).
+then applies the release bars to all five, with nothing open. Release 2.3 is signed
+off with them on one clean build of 3c7faee: every own check of the six releases,
+``SIGNOFF PASS`` for the six configurations (2.3's with ``--record``) and the release
+bars for all six with nothing open (run ``release-2.3``).
 
 Releases by commit
 ------------------
@@ -75,11 +75,11 @@ its ``make signoff`` ran.
      - ``signoff/nembus_aoa_g160_eco2.toml``
      - ``make views-g160e2``, in ``build/g160_eco2/views``
      - ``release-2.2``, with the record ``g160e2-first``
-   * - 2.3, the grade's next base, not yet released
-     - 094ef9a (layout), 3c7faee (checks)
+   * - 2.3, the grade's next base
+     - 3c7faee
      - ``signoff/nembus_aoa_g160_respin.toml``
      - ``make views-g160r``, in ``build/g160_respin/views``
-     - the record ``g160r-first``; no release run yet
+     - ``release-2.3``, with the record ``g160r-first``
 
 Release 1.0 is also tagged ``v1.0``, and its RTL was frozen at commit 9518264 (tag
 ``rtl-freeze``) with the outline fixed at a die of 1,507.20 x 1,009.26 um, which the
@@ -123,9 +123,9 @@ from the ``release-2.0`` run at commit a5223e4, the 2.1 figures from the
 ``release-2.1`` run at commit cf51289, and the 2.2 figures from the ``release-2.2`` run
 at commit 7e4f679 (each run's ``make signoff`` and release bars), unless the row names
 another run. Release 1.0's figures are in run ``release-1.0``, and they equal 1.1's
-wherever the ECO did not change them. Release 2.3's figures, which no release run has
-made yet, are in the README's table and in run ``g160r-first``, with a table of 2.1
-against 2.3. Runs are recorded in ``runs/``.
+wherever the ECO did not change them. Release 2.3's figures are in the README's table and
+in run ``g160r-first``, with a table of 2.1 against 2.3; the clean build of run
+``release-2.3`` equals that run's file for file. Runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -341,9 +341,9 @@ margin (0.458 ns flat against 0.321 ns), the spare pins shut in by wires (none a
 30), the reset check's 2.3 mode, and the mutant draw's place in CI. What stays open
 for 2.3:
 
-* The release run, ``make signoff`` with ``--record`` and ``make release`` for the six
-  configurations on one clean build, has not been made, so 2.3 has no record row and
-  is not signed off.
+* In run ``release-2.3`` the sign-off runs and the release bars ran three at a time
+  on the clean build, after ``make signoff`` had built everything and run every own
+  check, not as the single ``make signoff`` and ``make release`` runs.
 * The clock bounds are met with little to spare: skew 0.442 ns against 0.45 ns, and
   ``u_sums_0``'s lead 0.370 ns against its ceiling of 0.378 ns. This tree's taps give
   leads in two bands on global routes (about 0.26 and 0.34 ns), buffer sizes move a

@@ -211,3 +211,11 @@ RAMs without fill.
      - 0 in the global router's final congestion report
      - 0
      - 848,032
+   * - ``release-2.3``, clean clone of 3c7faee
+     - release, SIGNOFF PASS for the six configurations, nothing open
+     - 0 (worst +0.365 in 2.3, +0.408 in 2.1 and 2.2, +0.366 in 2.0 at 6.25 ns, +0.717 in 1.1, +1.305 in 1.0)
+     - 0
+     - +0.083 (2.3), +0.070 (2.1, 2.2), +0.065 (2.0), +0.067 (1.0, 1.1)
+     - 0 in 2.3's final congestion report; none in 2.2's ECO route
+     - 0
+     - 848,032 (2.3), 846,105 (2.1, 2.2), 836,256 (2.0), 836,090 (1.1), 833,633 (1.0)
