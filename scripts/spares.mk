@@ -56,17 +56,24 @@ check-spares: scripts/check_spares.py
 # Bad copies
 # From the 2.1 DEF: a spare removed with its pins, a spare input taken off its
 # tie net, a spare moved by one site, a spare output on a tie net, the spare
-# flop's clock on the clock port's net and a tie-net Metal1 wire outside the
-# cells. From the netlist: a spare removed and an input left open. From the
-# GDS: a spare reference removed and a tie-net Metal1 bar outside the cells.
-# Each must fail, and so must a missing DEF and release 2.0's DEF, netlist and GDS.
+# flop's clock on the clock port's net, a spare flop behind an odd number of
+# inverters and a tie-net Metal1 wire outside the cells. From the netlist: a
+# spare removed and an input left open. From the GDS: a spare reference removed
+# and a tie-net Metal1 bar outside the cells. Each must fail, and so must a
+# missing DEF and release 2.0's DEF, netlist and GDS.
 SPARE_CHECK_CASES := $(SPARE_CHECKS)/cases
+
+# The inverted leaf takes the buffer that drives one spare flop's clock leaf
+# and puts in the inverter of the same drive. In 2.3 that leaf clocks the flop
+# alone and hangs below a pair of inverters, so the flop ends up behind three.
+SPARE_INVERTED_FLOP ?= spare_lane0_1_flop
+SPARE_INVERTED_FAILS = FAIL flop $(SPARE_INVERTED_FLOP): CLK is on .*, behind [0-9]* inverters from clk, inverted
 
 # $(call spare_case,MODE,FILE,LOG,MESSAGE)
 spare_case = $(if $(filter gds,$(1)),$(CHECK_SPARES_GDS),$(CHECK_SPARES)) --$(1) $(2) \
     > $(SPARE_CHECK_CASES)/$(3).log 2>&1; $(call check_failed,$(SPARE_CHECK_CASES)/$(3).log,$(4))
 
-check-spares-negative: scripts/check_spares.py tests/cases/spare_cases.py
+check-spares-negative: scripts/check_spares.py tests/cases/spare_cases.py tests/cases/spare_clock_inverted.py
 	rm -rf $(SPARE_CHECK_CASES)
 	mkdir -p $(SPARE_CHECK_CASES)
 	python3 tests/cases/spare_cases.py --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) --out $(SPARE_CHECK_CASES)
@@ -76,6 +83,9 @@ check-spares-negative: scripts/check_spares.py tests/cases/spare_cases.py
 	$(call spare_case,def,$(SPARE_CHECK_CASES)/spare_moved.def,spare_moved,FAIL place spare_lane3_1_oai21: at)
 	$(call spare_case,def,$(SPARE_CHECK_CASES)/output_loaded.def,output_loaded,FAIL open spare_lane3_1_buf.X: drives)
 	$(call spare_case,def,$(SPARE_CHECK_CASES)/flop_unclocked.def,flop_unclocked,FAIL flop spare_lane3_1_flop: CLK is on clk)
+	python3 tests/cases/spare_clock_inverted.py --def $(SPARES_DEF) --flop $(SPARE_INVERTED_FLOP) \
+	    --out $(SPARE_CHECK_CASES)/flop_inverted.def
+	$(call spare_case,def,$(SPARE_CHECK_CASES)/flop_inverted.def,flop_inverted,$(SPARE_INVERTED_FAILS))
 	$(call spare_case,def,$(SPARE_CHECK_CASES)/metal1_outside.def,metal1_outside_def,FAIL metal1 spare_lane3_1_low: Metal1 wire)
 	$(call spare_case,def,$(SPARE_CHECK_CASES)/absent.def,absent_def,FAIL spares: cannot read DEF)
 	$(call spare_case,netlist,$(SPARE_CHECK_CASES)/spare_removed.v,spare_removed_netlist,FAIL missing spare_lane3_1_delay:)
