@@ -11,6 +11,20 @@ G160 := build/g160
 VIEWS ?= build/views
 VIEWS_DB ?= $(PD)
 
+# Another release's views need its database named too, and the other way
+# round. Otherwise make would build them from 1.0's database, or write them
+# over 1.0's views, without a word.
+ifneq ($(abspath $(VIEWS)),$(abspath build/views))
+ifeq ($(origin VIEWS_DB),file)
+$(error VIEWS is $(VIEWS) but VIEWS_DB is not given: name the routed database of these views as well)
+endif
+endif
+ifneq ($(abspath $(VIEWS_DB)),$(abspath $(PD)))
+ifeq ($(origin VIEWS),file)
+$(error VIEWS_DB is $(VIEWS_DB) but VIEWS is not given: name the folder of these views as well)
+endif
+endif
+
 # The constraints that the views and their checks are made with, one SDC a mode
 SDC_DIR ?= constraints
 
@@ -202,6 +216,19 @@ $(VIEWS)/nembus_aoa_$(1)_$(2).lib: $(VIEWS)/nembus_aoa_$(2).spef $(VIEWS)/work/m
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_model,$(mode),$(corner)))))
 
+# A views folder without its database, and a database without its folder, must
+# each stop make before any rule runs. The makes run dry and without the
+# caller's own VIEWS and VIEWS_DB.
+.PHONY: check-views-db-negative
+VIEWS_DB_CASE = env -u VIEWS -u VIEWS_DB MAKEFLAGS= $(MAKE) --no-print-directory -n views
+
+check-views-db-negative:
+	@mkdir -p $(CHECKS)
+	$(VIEWS_DB_CASE) VIEWS=build/views_bad_input > $(CHECKS)/views_without_db.log 2>&1; \
+	    $(call check_failed,$(CHECKS)/views_without_db.log,VIEWS is build/views_bad_input but VIEWS_DB is not given)
+	$(VIEWS_DB_CASE) VIEWS_DB=$(G160)/pd > $(CHECKS)/db_without_views.log 2>&1; \
+	    $(call check_failed,$(CHECKS)/db_without_views.log,VIEWS_DB is $(G160)/pd but VIEWS is not given)
+
 # Liberty models against the routed block
 # Each mode and corner is timed twice under the same bare conditions, on the
 # routed netlist with that corner's SPEF and on the model, and every port's
@@ -308,15 +335,17 @@ check-abutment-flat-negative: $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_fast.spe
 
 # Every result and the whole sign-off
 # Release 1.0 alone, the first ECO on its database, the 160 MHz grade, the
-# grade with spare cells, the metal-only ECO on it, and the grade's next base
-.PHONY: all build-1.0 build-1.1 build-2.0 build-2.1 build-2.2 build-2.3 signoff signoff-checks
+# grade with spare cells, the metal-only ECO on it, the grade's next base, and
+# its power recovery
+.PHONY: all build-1.0 build-1.1 build-2.0 build-2.1 build-2.2 build-2.3 build-2.4 signoff signoff-checks
 build-1.0: synth gds views picture picture-routed
 build-1.1: views-eco1 picture-eco1
 build-2.0: views-g160 picture-g160 g160-ram-clock
 build-2.1: views-g160s picture-g160s g160s-ram-clock g160s-spare-report
 build-2.2: views-g160e2 picture-g160e2 g160e2-ram-clock g160e2-synth
 build-2.3: views-g160r picture-g160r g160r-ram-clock g160r-spare-report
-all: build-1.0 build-1.1 build-2.0 build-2.1 build-2.2 build-2.3
+build-2.4: views-g160p picture-g160p g160p-ram-clock
+all: build-1.0 build-1.1 build-2.0 build-2.1 build-2.2 build-2.3 build-2.4
 
 SIGNOFF_CHECKS := check-floorplan check-xcheck check-xcheck-netlist check-scan check-clock-tree \
     check-utilisation check-stream-pins check-views check-abutment check-abutment-flat check-lef-antenna \
@@ -331,61 +360,96 @@ FINAL_CHECK_INPUTS = XCHECK_NETLIST=$(VIEWS_DB)/final.v SCAN_NETLIST=$(VIEWS_DB)
     CLOCK_DEF=$(VIEWS_DB)/final.def CLOCK_SPEF_SLOW=$(VIEWS)/nembus_aoa_slow.spef \
     CLOCK_SPEF_FAST=$(VIEWS)/nembus_aoa_fast.spef PINS_DEF=$(VIEWS_DB)/final.def PINS_LEF=$(VIEWS)/nembus_aoa.lef
 
+# The views rule's own bad inputs do not depend on a release, so they run here only.
 signoff-checks: build-1.0
-	@for step in $(SIGNOFF_CHECKS) $(SIGNOFF_NEGATIVE_CHECKS); do \
+	@for step in $(SIGNOFF_CHECKS) $(SIGNOFF_NEGATIVE_CHECKS) check-views-db-negative; do \
 	    $(MAKE) --no-print-directory $$step $(FINAL_CHECK_INPUTS) || { echo "signoff: own check $$step failed"; exit 1; }; \
 	done
 
-# SIGNOFF_FLAGS="-j 8 --record" renews runs/signoff.csv with the run's figures.
-# Every release is judged by its own configuration, and the target fails if
-# any one does.
-SIGNOFF_FLAGS ?= -j 8
+# Sign-off runs side by side
+# Every release is judged by its own configuration. Each run is pinned to its
+# cores, because the sign-off command takes every core unless told. Three runs
+# of five cores fit the machine's 15 cores, and at up to about 10 GB a run, its
+# 47 GB. The command locks runs/signoff.csv while a run with --record rewrites
+# its own rows, so recording runs can go side by side too.
+SIGNOFF ?= signoff
+# The newest release goes first, so that its verdict comes early.
+SIGNOFF_CONFIGS := nembus_aoa_g160_power nembus_aoa nembus_aoa_eco1 nembus_aoa_g160 nembus_aoa_g160_spares \
+    nembus_aoa_g160_eco2 nembus_aoa_g160_respin
+SIGNOFF_JOBS ?= 3
+SIGNOFF_FLAGS ?=
+SIGNOFF_RUN_FLAGS ?= -j 5 $(SIGNOFF_FLAGS)
+RELEASE_RUN_FLAGS ?= -j 5
+SIGNOFF_ALONE_FLAGS ?= -j 8 $(SIGNOFF_FLAGS)
+SIGNOFF_LOGS ?= build/signoff/logs
+
+# $(call signoff_run,CONFIGURATION,LOG,FLAGS)
+define signoff_run
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/$(2).status
+	@echo "signoff: $(2) started at $$(date +%H:%M)"
+	$(SIGNOFF) run signoff/$(1).toml $(3) > $(SIGNOFF_LOGS)/$(2).log 2>&1; status=$$?; \
+	    echo $$status > $(SIGNOFF_LOGS)/$(2).status; \
+	    echo "signoff: $(2) ended with exit $$status, the end of $(SIGNOFF_LOGS)/$(2).log:"; \
+	    tail -n 8 $(SIGNOFF_LOGS)/$(2).log; exit $$status
+endef
+
+# $(call runs_ended,LOG PREFIX)
+# A run that left no exit status behind, because it never started or was
+# stopped, counts as failed.
+runs_ended = failed=; for name in $(SIGNOFF_CONFIGS); do \
+        test "$$(cat $(SIGNOFF_LOGS)/$(1)$$name.status 2>/dev/null)" = 0 || failed="$$failed $$name"; \
+    done; \
+    if test -n "$$failed"; then echo "signoff: failed:$$failed (logs in $(SIGNOFF_LOGS))"; exit 1; fi; \
+    echo "signoff: all $(words $(SIGNOFF_CONFIGS)) runs ended with exit 0"
+
+SIDE_BY_SIDE = --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=line
+
+.PHONY: signoff-runs release $(SIGNOFF_CONFIGS:%=signoff-run-%) $(SIGNOFF_CONFIGS:%=release-run-%)
+$(SIGNOFF_CONFIGS:%=signoff-run-%): signoff-run-%:
+	$(call signoff_run,$*,$*,$(SIGNOFF_RUN_FLAGS))
 
 signoff: all signoff-checks checks-eco1 equivalence-eco1 signoff-checks-g160 signoff-checks-g160s signoff-checks-g160e2 \
-    signoff-checks-g160r
-	signoff run signoff/nembus_aoa.toml $(SIGNOFF_FLAGS); first=$$?; \
-	    signoff run signoff/nembus_aoa_eco1.toml $(SIGNOFF_FLAGS); second=$$?; \
-	    signoff run signoff/nembus_aoa_g160.toml $(SIGNOFF_FLAGS); third=$$?; \
-	    signoff run signoff/nembus_aoa_g160_spares.toml $(SIGNOFF_FLAGS); fourth=$$?; \
-	    signoff run signoff/nembus_aoa_g160_eco2.toml $(SIGNOFF_FLAGS); fifth=$$?; \
-	    signoff run signoff/nembus_aoa_g160_respin.toml $(SIGNOFF_FLAGS); sixth=$$?; \
-	    test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0 && test $$fifth -eq 0 \
-	        && test $$sixth -eq 0
+    signoff-checks-g160r signoff-checks-g160p
+	$(MAKE) --no-print-directory signoff-runs
+
+# The sign-off runs alone, on what is built
+signoff-runs:
+	@rm -f $(SIGNOFF_CONFIGS:%=$(SIGNOFF_LOGS)/%.status)
+	$(MAKE) $(SIDE_BY_SIDE) $(SIGNOFF_CONFIGS:%=signoff-run-%) || true
+	@$(call runs_ended,)
 
 # Each release alone
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 signoff-2.3
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 signoff-2.3 signoff-2.4
 signoff-1.0: signoff-checks
-	signoff run signoff/nembus_aoa.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/nembus_aoa.toml $(SIGNOFF_ALONE_FLAGS)
 
 signoff-1.1: checks-eco1 equivalence-eco1
-	signoff run signoff/nembus_aoa_eco1.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/nembus_aoa_eco1.toml $(SIGNOFF_ALONE_FLAGS)
 
 signoff-2.0: signoff-checks-g160
-	signoff run signoff/nembus_aoa_g160.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/nembus_aoa_g160.toml $(SIGNOFF_ALONE_FLAGS)
 
 signoff-2.1: signoff-checks-g160s
-	signoff run signoff/nembus_aoa_g160_spares.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/nembus_aoa_g160_spares.toml $(SIGNOFF_ALONE_FLAGS)
 
 signoff-2.2: signoff-checks-g160e2
-	signoff run signoff/nembus_aoa_g160_eco2.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/nembus_aoa_g160_eco2.toml $(SIGNOFF_ALONE_FLAGS)
 
 signoff-2.3: signoff-checks-g160r
-	signoff run signoff/nembus_aoa_g160_respin.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/nembus_aoa_g160_respin.toml $(SIGNOFF_ALONE_FLAGS)
 
-# The release bars, on what make signoff built
-.PHONY: release
+signoff-2.4: signoff-checks-g160p
+	$(SIGNOFF) run signoff/nembus_aoa_g160_power.toml $(SIGNOFF_ALONE_FLAGS)
+
+# The release bars, on what make signoff built, side by side as its runs
+$(SIGNOFF_CONFIGS:%=release-run-%): release-run-%:
+	$(call signoff_run,$*,release_$*,--release --out build/signoff/release_$* $(RELEASE_RUN_FLAGS))
+
 release:
-	signoff run signoff/nembus_aoa.toml --release --out build/signoff/release -j 8; first=$$?; \
-	    signoff run signoff/nembus_aoa_eco1.toml --release --out build/signoff/release_eco1 -j 8; second=$$?; \
-	    signoff run signoff/nembus_aoa_g160.toml --release --out build/signoff/release_g160 -j 8; third=$$?; \
-	    signoff run signoff/nembus_aoa_g160_spares.toml --release --out build/signoff/release_g160_spares -j 8; \
-	    fourth=$$?; \
-	    signoff run signoff/nembus_aoa_g160_eco2.toml --release --out build/signoff/release_g160_eco2 -j 8; \
-	    fifth=$$?; \
-	    signoff run signoff/nembus_aoa_g160_respin.toml --release --out build/signoff/release_g160_respin -j 8; \
-	    sixth=$$?; \
-	    test $$first -eq 0 && test $$second -eq 0 && test $$third -eq 0 && test $$fourth -eq 0 && test $$fifth -eq 0 \
-	        && test $$sixth -eq 0
+	@rm -f $(SIGNOFF_CONFIGS:%=$(SIGNOFF_LOGS)/release_%.status)
+	$(MAKE) $(SIDE_BY_SIDE) $(SIGNOFF_CONFIGS:%=release-run-%) || true
+	@$(call runs_ended,release_)
 
 include flow/eco1.mk
 include flow/g160.mk
@@ -401,4 +465,8 @@ include scripts/reset_lead.mk
 include flow/g160_respin.mk
 include scripts/respin_bench.mk
 include scripts/respin_checks.mk
+include flow/g160_power.mk
+include scripts/power_bench.mk
+include scripts/power_checks.mk
+include scripts/power_estimate.mk
 include scripts/ci.mk

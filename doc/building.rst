@@ -9,17 +9,48 @@ GDS and views) of release 2.0, then release 2.1 on the grade's netlist with the
 spare step, its views and its spare report, and then release 2.2 (patched copy,
 resynthesis, the ECO stage on the routed 2.1 DEF, GDS and views), and then release
 2.3 (patched copy, synthesis at 6.25 ns, every stage with 2.1's spare step, GDS,
-views and spare report). ``make build-1.0`` to ``make build-2.3`` build one release
-each, as nembus-aoa releases describes.
+views and spare report), and then release 2.4 (2.3's copy with the new clock gates,
+synthesis at 6.25 ns, every stage with the tree built around the gates and a sizing
+stage after routing, GDS and views). ``make build-1.0`` to ``make build-2.4`` build
+one release each, as nembus-aoa releases describes.
 
 Sign-off
 --------
 
 ``make signoff`` runs the own checks on each routed block and its views and then the
-whole sign-off of the six releases, and ``make release`` applies the release bars to
-that build. ``make signoff-1.0`` to ``make signoff-2.3`` do the same for one release.
-Release 2.0's own pass through placement, the spare check's bad GDS and the mutant
-draws of 1.1 to 2.3 are left to ``make signoff``, not to CI.
+whole sign-off of the seven releases, and ``make release`` applies the release bars to
+that build. ``make signoff-1.0`` to ``make signoff-2.4`` do the same for one release,
+with eight cores for its run. Release 2.0's own pass through placement, the spare
+check's bad GDS and the mutant draws of 1.1 to 2.3 are left to ``make signoff``, not
+to CI.
+
+The sign-off runs start once every own check has passed, and they go three at a time
+with five cores each (``-j 5``). A run takes every core of the machine unless it is
+told otherwise, and up to about 10 GB, so three runs of five cores fill the 15 cores
+and stay well inside the 47 GB. Release 2.4 starts first, so that its verdict comes
+early, and each of the others starts as soon as a run ends. Each run writes its log
+to ``build/signoff/logs`` (``nembus_aoa_g160_power.log``, for example) and prints the
+last lines of it when it ends. The target fails once all runs have ended if any run
+failed or left no exit status, and it names those configurations.
+``make signoff-runs`` starts the same runs on what is already built. ``make release``
+runs the release bars in the same way, with logs named ``release_NAME.log`` and
+reports in ``build/signoff/release_NAME``.
+
+The schedule is set by make variables. ``SIGNOFF_JOBS`` (3) is the number of runs at
+a time and ``SIGNOFF_RUN_FLAGS`` (``-j 5``) their flags. ``SIGNOFF_FLAGS`` adds flags
+to every sign-off run, alone or side by side, and should not set cores, because the
+last ``-j`` on a command line wins. ``SIGNOFF_FLAGS=--record`` renews
+``runs/signoff.csv`` from every run. Recording runs can go side by side, because the
+sign-off command locks that file while a run rewrites its own rows. ``SIGNOFF`` names
+the command, so a stand-in can try the schedule without a real run
+(``make signoff-runs SIGNOFF=echo``).
+
+A configuration took 17 to 30 minutes at eight cores alone. In run ``release-2.3``
+six runs took 40 minutes three at a time, about 20 minutes a round, and the release
+bars took 22 minutes. Seven runs take three rounds, so ``make signoff`` should spend
+about an hour on them after its checks (90 minutes if every run took 30), and
+``make release`` about half an hour. One after another, the seven sign-off runs would
+take two to three and a half hours.
 
 CI
 --
@@ -131,6 +162,15 @@ Each release writes its hand-off views: GDS, LEF, netlist, SPEF at each corner, 
 Liberty models and SDCs for every mode at each corner. The nembus-aoa integration
 notes describe them and what the chip must provide around the block.
 
+The views rule writes the views in ``VIEWS`` from the routed database in ``VIEWS_DB``,
+and both default to release 1.0's (``build/views`` and ``build/pd``). Every release's
+own target names both. A command that names only one of them stops before any rule
+runs, because it would otherwise build another release's views from 1.0's database,
+or write them over 1.0's views. For example, ``make views VIEWS=build/g160/views``
+stops with "VIEWS is build/g160/views but VIEWS_DB is not given", and
+``make views VIEWS=build/g160/views VIEWS_DB=build/g160/pd`` rebuilds 2.0's views.
+``make check-views-db-negative`` sees both cases stop, and runs with 1.0's own checks.
+
 .. list-table::
    :header-rows: 1
 
@@ -152,6 +192,12 @@ notes describe them and what the chip must provide around the block.
    * - 2.2
      - ``make views-g160e2``
      - ``build/g160_eco2/views``
+   * - 2.3
+     - ``make views-g160r``
+     - ``build/g160_respin/views``
+   * - 2.4
+     - ``make views-g160p``
+     - ``build/g160_power/views``
 
 Repository
 ----------

@@ -27,15 +27,19 @@ CI_LANE_layouts := place ci-equivalence early check-floorplan check-floorplan-fa
 CI_G160R_LAYOUT := g160r-place early-g160r check-floorplan-g160r ci-equivalence-g160r
 CI_LANE_g160r := ci-g160r $(CI_G160R_LAYOUT)
 
+# Release 2.4
+CI_G160P_LAYOUT := g160p-place early-g160p check-floorplan-g160p ci-equivalence-g160p
+CI_LANE_g160p := ci-g160p $(CI_G160P_LAYOUT)
+
 # Function checks of 1.1 and 2.x, lockstep and own checks without a layout
-CI_LANE_function := ci-eco1 ci-g160 ci-g160e2 check-lockstep-rtl check-lockstep-negative check-xcheck \
+CI_LANE_function := ci-eco1 ci-g160 ci-g160e2 check-lockstep-rtl check-lockstep-negative check-xcheck check-views-db-negative \
     check-xcheck-negative check-lanes check-lanes-negative check-scan-negative check-utilisation-negative \
     check-stream-pins-negative
 
-CI_LANES := mutants layouts g160r function
+CI_LANES := mutants layouts g160r g160p function
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
-.PHONY: ci ci-steps ci-sources $(CI_LANES:%=ci-lane-%) ci-function ci-eco1 ci-equivalence ci-g160r
+.PHONY: ci ci-steps ci-sources $(CI_LANES:%=ci-lane-%) ci-function ci-eco1 ci-equivalence ci-g160r ci-g160p
 
 ci: ci-steps ci-sources
 	@rm -rf $(CI_LOGS)
@@ -89,7 +93,7 @@ ci-steps:
 
 # Patched copies of the sources
 # Lanes read them side by side, so they are made before the lanes start.
-ci-sources: eco1-src g160-src g160e2-src g160r-src
+ci-sources: eco1-src g160-src g160e2-src g160r-src g160p-src
 
 # Function checks
 ci-function:
@@ -100,6 +104,9 @@ ci-eco1: $(ECO)/design.json
 
 ci-g160r: $(G160R)/design.json
 	signoff run signoff/nembus_aoa_g160_respin.toml --only lock,design,bench --out build/signoff/ci_g160r -j 4
+
+ci-g160p: $(G160P)/design.json
+	signoff run signoff/nembus_aoa_g160_power.toml --only lock,design,bench --out build/signoff/ci_g160p -j 4
 
 # The placed netlist of release 1.0 against the RTL
 ci-equivalence: $(PD)/4_place.odb
