@@ -483,3 +483,65 @@ reviewed against the tree-skew record of 2.1, the 2.2 ECO stage and the reset ch
        views (clear arcs from 16 registers) and 2.1's (no reset path to ``B_MEN``);
        on the synthesized 2.3 netlist the 16 registers that reach ``B_ADDR`` have
        their reset pins tied off
+
+Release 2.4
+-----------
+
+Release 2.4 recovers power on the grade's base with clock gates in the RTL, a tree
+built around them and a sizing stage after routing (nembus-aoa specification, section
+Release 2.4). Its plan was set against the power breakdown of 2.3's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 32 25
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - A gated register cannot hold 2.3's value in every cycle where 2.3's register
+       has no load condition and takes a new value at every edge: ``coef_din``
+       follows the stream, ``acc_addr`` loads a cycle before ``active`` would open a
+       gate, and the bench strobes ``bist_addr`` after memory test with the gate
+       closed.
+     - serious
+     - A gated register has 2.3's value in every cycle in which that value is used,
+       and may differ only while it goes unused before its next load. A register
+       that reaches a port has 2.3's value in every cycle. Each gate's rule is in the
+       specification and in an assertion beside the gate.
+     - the gates' assertions in every bench run of the RTL (seed sweep, both
+       simulators), failing on a copy of each unit with its gates one cycle late;
+       lockstep of the 2.4 RTL and hand-off netlist with 1.1's records
+   * - T2
+     - A sizing stage judged by the functional SDC sees the stream inputs with an
+       early input delay of 0, so it could swap their delay cells for shorter ones
+       and take about 0.17 ns from the flat pair's hold.
+     - moderate
+     - The sizing stage keeps every cell between a stream input and its register
+       (port buffers and delay cells) as it is, and repairs hold after it with the
+       stream hold target in place.
+     - own abutment checks, flat and on the models, on the views written after the
+       sizing stage
+   * - T3
+     - New gated branches must fit the skew that 2.3 left (0.442 against 0.45 ns),
+       and a gate (``sg13g2_slgcp_1``, about 0.3 ns at the slow corner) puts its
+       registers late.
+     - moderate
+     - The tree stage reports every gated branch against the registers behind no
+       gate and against 2.3's latest register, and feeds a gate whose registers lie
+       outside the others' range from another tree net. The builder's own skew bound
+       is tightened to 0.1 ns. The RAM branch step tries its two-buffer form for
+       every RAM. 2.3's absolute figure of 1.233 ns is not met, since the 2.4 tree as
+       a whole is later (specification, section Release 2.4).
+     - tree-stage report of gated branches; own clock-tree check on 2.4 (skew,
+       spread, leads)
+   * - T4
+     - Moving the west input registers earlier in the tree cannot meet the stream
+       hold target: each bit needs about 0.16 ns more at the fast corner, and the
+       spread bound leaves about 0.04 ns.
+     - minor
+     - The option is struck. Delay cells chosen for the target remain, and the hold
+       repair takes delay cells alone.
+     - own abutment checks on 2.4
