@@ -1105,20 +1105,21 @@ class Checker:
         return None, f"CLK is on {net}, more than {TREE_DEPTH} buffers from {CLOCK_PORT}"
 
     def scan_enable_nets(self):
-        nets = set()
+        """{net: inverters from scan_en}, through buffers and inverters."""
+        nets = {}
         start = self.design.port_nets.get(SCAN_ENABLE_PORT)
-        pending = [start] if start else []
+        pending = [(start, 0)] if start else []
         while pending:
-            net = pending.pop()
+            net, inverters = pending.pop()
             if net in nets:
                 continue
-            nets.add(net)
+            nets[net] = inverters
             for instance, pin in self.loads(net):
                 cell = self.cell(instance)
-                if cell is not None and cell.is_buffer():
+                if cell is not None and cell.passes():
                     output = self.net_of(instance, cell.signals("OUTPUT")[0])
                     if output:
-                        pending.append(output)
+                        pending.append((output, inverters + (1 if cell.inverting() else 0)))
         return nets
 
     # Scan chains from scan_in[k] through SCD and Q, and through cells of one input and one output
@@ -1186,9 +1187,13 @@ class Checker:
             net = self.net_of(spare.instance, pin)
             if net is None or net != ties.get(kind):
                 self.report.fail("flop", f"{spare.instance}.{pin}: on {net or 'no net'}, not the {level} tie net of {spare.group}")
+        # The repairs may buffer scan_en through pairs of inverters.
         net = self.net_of(spare.instance, "SCE")
         if net is None or net not in enables:
             self.report.fail("flop", f"{spare.instance}.SCE: on {net or 'no net'}, not reached from {SCAN_ENABLE_PORT}")
+        elif enables[net] % 2:
+            self.report.fail("flop", f"{spare.instance}.SCE: on {net}, behind {enables[net]} inverters from "
+                                     f"{SCAN_ENABLE_PORT}, inverted")
         if spare.instance in positions:
             chain, position = positions[spare.instance]
             notes.append(f"chain {chain} position {position}")

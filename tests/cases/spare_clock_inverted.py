@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""A copy of a routed DEF with one spare flop's clock leaf driven by the other polarity."""
+"""A copy of a routed DEF with the net on one spare flop's clock or scan-enable pin driven by the other polarity."""
 
 import argparse
 import re
@@ -36,6 +36,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="path", required=True)
     parser.add_argument("--flop", required=True)
+    parser.add_argument("--pin", default="CLK", choices=("CLK", "SCE"))
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -47,10 +48,10 @@ def main():
 
     # The flop's clock net and its driver
     net_start, net_end = section(lines, "NETS")
-    clock_pin = f"( {args.flop} CLK )"
-    found = [i for i in range(net_start, net_end) if clock_pin in lines[i]]
+    flop_pin = f"( {args.flop} {args.pin} )"
+    found = [i for i in range(net_start, net_end) if flop_pin in lines[i]]
     if len(found) != 1:
-        fail(f"{args.flop} CLK is on {len(found)} nets")
+        fail(f"{args.flop} {args.pin} is on {len(found)} nets")
     first, last = statement(lines, net_start, net_end, found[0])
     text = "".join(lines[first:last + 1])
     net = text.split()[1]
@@ -84,7 +85,7 @@ def main():
 
     with open(args.out, "w") as handle:
         handle.writelines(output_lines)
-    print(f"spare_clock_inverted: {args.flop} on {net}, whose driver {driver} is now {swapped} for {master}; "
+    print(f"spare_clock_inverted: {args.flop} {args.pin} on {net}, whose driver {driver} is now {swapped} for {master}; "
           f"wrote {args.out}")
 
 
