@@ -1467,3 +1467,229 @@ folder ``build/g160_respin``. The tree stage is ``flow/g160_respin/cts.tcl`` (wi
 are the grade's. The sign-off configuration is ``signoff/nembus_aoa_g160_respin.toml``
 and the views are in ``build/g160_respin/views``. No file of release 2.3 is an input
 of a 1.0 to 2.2 stage.
+
+Release 2.4
+-----------
+
+Release 2.4 is the grade's next all-layer base with its power recovered. Release 2.3
+signs off at 54.24 mW, and 2.4 must come to at most 48.8 mW, 10% less, by exactly the
+same measurement: sign-off's power on the locked bench's workload run over its whole
+length (51,500 edges), at 6.25 ns, at the typical corner, on sign-off's own extraction.
+The 2.4 configuration has no ``[power]`` table, as 2.3's has none. Function at the
+ports stays release 1.1's, cycle for cycle, and outline, ports, pins, spares and every
+bound that 2.3 holds stay as they are. Releases 1.0 to 2.3 keep their sources and
+rebuild as they were.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The measures come from a breakdown of 2.3's sign-off run (``make power-breakdown-g160r``,
+record ``runs/g160r_power_breakdown.txt``). Registers take 27.9 mW, combinational logic
+11.3, the clock tree 8.9 and the RAMs 5.9. A scan flop whose clock runs costs about
+5.3 uW in the workload whether its data change or not, and 1,950 flops load a new value
+in fewer than 5% of the cycles while their clocks run in 95 to 100%. The clock tree's
+leaf buffers (606 ``sg13g2_buf_2`` among them) take 5.2 of its 8.9 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - flops
+     - 2.3's power of those flops (mW)
+     - estimated saving (mW)
+   * - holding registers of the eight lanes
+     - 400
+     - 2.10
+     - 2.0
+   * - test bus registers outside memory test
+     - 145
+     - 1.02
+     - 1.0
+   * - dwell sums' access registers, flags and counts
+     - 298
+     - 1.65
+     - 1.6
+   * - fit engine's memory addresses and row data
+     - 80
+     - 0.68
+     - 0.6
+   * - leaf buffers behind the new gates (about 190 leaves)
+     - 
+     - 
+     - 1.3
+   * - the new gates themselves (13 at about 3 uW)
+     - 
+     - 
+     - -0.05
+   * - sizing recovery after routing
+     - 
+     - 
+     - 0.3
+
+The estimate was 6.8 mW, to about 47.4 mW. Each saving assumes a closed gate takes
+90% of its flops' power and its leaves' power off. The measured figures are in the
+record of the first 2.4 layouts (run ``g160p-first``).
+
+The clock gates
+~~~~~~~~~~~~~~~
+
+Every new gate is an ``aoa_clock_gate`` written in the RTL, on the kit's
+``sg13g2_slgcp_1``, with ``test_mode`` on its test enable, so that test mode opens it
+and scan shifts through it. Synthesis inserts no gates of its own: the synthesized
+netlist has 23 gates, 2.3's 10 and 13 new ones, and 3,994 flops as 2.3. A gate drives
+at least 8 flops.
+
+A register behind a new gate has 2.3's value in every cycle in which that value is
+used, and may differ only while 2.3's value goes unused before its next load. A
+register whose value reaches a port has 2.3's value in every cycle. Where a register
+takes a new value at every edge in 2.3 (``coef_din``, ``bist_addr``, ``acc_addr``),
+the gated one keeps a stale value between uses (review row T1). A gate's enable is
+sampled by the gate's latch for the same edge, so the enable is the condition that
+loads the register at that edge. Asynchronous resets act as before. A register with a
+clear by ``test_hold`` or ``!rst_n`` at an edge has that term in its gate's enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable
+     - values used
+   * - ``g_lane[*].u_lane.u_hold_gate`` (8 gates)
+     - ``holding_i``, ``holding_q``: 50 flops each
+     - ``sum_acc && (sum_cut || sum_last)``, 2.3's load condition, from ``clk``
+       rather than the accumulator's gate
+     - every cycle: the gated registers equal 2.3's
+   * - ``u_mbist_bus.u_input_gate``
+     - ``select``, ``bist_addr``, ``bist_din``: 75 flops
+     - ``enable_first && enable_second``
+     - cycles with a write or read strobe: a strobe passes only after three edges
+       with ``mbist_en`` high, all of them with the gate open
+   * - ``u_mbist_bus.u_return_gate``
+     - ``select_memory``, ``select_register``, ``mbist_rdata``: 70 flops
+     - ``read_pass || read_memory || read_register``
+     - the read return's three cycles; ``mbist_rdata``, a port, in every cycle, with
+       its exact load condition ``read_register``
+   * - ``u_dwell_sums.u_access_gate``
+     - ``select_i/q``, ``keep_i/q``, ``up_i/q``, ``value_i/q``, ``acc_addr``,
+       ``acc_din``: 208 flops
+     - ``active && step >= 2 && step <= 19``, from a holding set's first read to its
+       last write's data
+     - a read at step s loads select at s, keep and up at s + 1, value at s + 2 and
+       the write data at s + 3; the address at each access. Between holding sets the
+       bank's enable is low.
+   * - ``u_dwell_sums.u_count_gate``
+     - ``dwell_len``, ``written``, ``fit_written``, ``drop_count``,
+       ``overrun_count``: 90 flops
+     - ``test_hold || dwell_start || lane_last || lane_cut || integration_end``, the
+       union of their loads and the clear
+     - every cycle: ``fit_written`` and both counts reach ``res_data`` through the
+       header and group count
+   * - ``u_fit_engine.u_memory_gate``
+     - ``coef_din``, ``coef_addr``, ``fit_rd_addr``: 80 flops
+     - ``read_due || pkt_coef || coef_due``, the next value of ``fit_rd_en`` and the
+       coefficient RAM's access terms
+     - cycles in which their RAM is enabled, and for ``coef_din`` a write
+
+Each gate has an assertion beside it, written with ``$past`` and no extra logic, that
+states its rule: in every cycle where a value is used, it equals the value that 2.3's
+register would hold. For example, ``memory_gate_data_rule`` is
+``coef_wen |-> coef_din == $past(pkt_data)``, and the count gate's rules state 2.3's
+next value in every cycle. The assertions run in every bench run of the RTL, in both
+simulators, so a gate that opens one cycle late loses a load and fails its rule. The
+lockstep with 1.1's records covers the netlists, which carry no assertions.
+
+In the workload of 51,500 edges the gates open in 96 (each holding gate), 0 (both
+test bus gates), 1,728 (access), 100 (count) and 1,792 (memory) cycles. The RAM read
+registers (``dout``) stay on the free clock, because each RAM's clock lead is measured
+against them.
+
+The active ``DELAY`` field, which 2.3 wrote from a second process, is a register of
+its own (``active_delay``, beside ``active_other``), with the same clear at an edge, so
+the 2.4 RTL lints clean in both simulators.
+
+The clock tree around the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate drives a subtree of its own, built by the tree builder from the gate's
+output, so a closed gate stops its wire and buffers with its registers. The builder
+balances each gated branch against the rest of the tree, hanging the gate where its
+delay and its subtree land its registers among the others. With 23 gated branches its
+own skew bound of 0.3 ns left the registers spread over 0.121 ns at the tree stage on
+a first 2.4 placement (2.3: 0.071 ns), which routing would widen past the 0.15 ns
+bound. A bound of 0.1 ns held them within 0.067 ns, so the 2.4 stage builds with
+``-max_skew 0.1`` and keeps 2.3's clusters (at most 8 sinks, 120 um). The whole tree
+then comes about 0.12 ns later than 2.3's (registers at 1.28 to 1.36 ns after ``clk``
+against 1.16 to 1.23 ns), since the ungated branches are delayed to meet the gated
+ones.
+
+After the build the stage reports every gate: its clock pin's arrival and its
+registers' earliest, mean and latest arrival at the slow corner, against the latest
+register behind no gate and against release 2.3's latest register on its built tree
+(1.233 ns). A gate whose registers lie outside the range of the registers behind no
+gate is fed from another tree net in reach (400 um) of the clock's polarity with room
+for a load, tried on estimated wires as the RAM branches are, and a tap is kept only
+where the gate's registers then lie inside that range and no register comes later.
+This happens before the RAM branches, and the report is written again after them.
+On the 2.4 tree six gates' registers lie up to 22 ps above the latest register behind
+no gate, and no tap in reach brought them inside without delaying another register,
+so they stay on the builder's taps.
+
+No gated register of this tree can meet 2.3's 1.233 ns, since every register of the
+2.4 tree comes later than that. That figure stands for the skew margin: the earliest
+sink is a RAM clock pin whose lead over its read registers the branch step sets, so
+the skew is that lead plus the latest register's distance above the read registers'
+mean. The own clock-tree check holds the skew at 0.45 ns, the spread at 0.15 ns and
+the leads in their window on 2.4, and the absolute figure is listed as missed.
+
+The RAM branches are chosen as in 2.3, and the step now tries its two-buffer form for
+every RAM, on the taps whose single-buffer lead lies above the aim (or the two that
+lead most). It keeps the form where it lands nearer the window's middle.
+
+The stream's hold at lower cost
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream target of 2.3 (0.36 ns flat at the fast corner, per-bit early input delays
+before each hold repair) stands. The hold repair now takes delay cells alone
+(``sg13g2_dlygate4sd1_1`` to ``sd3_1``), so that one longer cell stands where plain
+buffers formed chains. Moving the west registers earlier in the tree was struck (review
+row T4).
+
+The sizing stage
+~~~~~~~~~~~~~~~~
+
+After detailed routing a stage of its own (``flow/g160_power/resize.tcl``) extracts the
+routed wires, downsizes cells on paths with more setup slack than a margin of 0.20 ns,
+repairs hold at both corners with the stream target in place and a margin of 0.05 ns,
+legalizes, and routes again the nets whose cells changed, with the spare pins' Via1
+sites held. The setup margin covers the routes that change with the cells and the
+distance between our extraction and sign-off's (2.3 routed at +0.345 ns and signed off
+at +0.365 ns). The hold margin is what 2.3's routed block kept to sign-off (0.086
+against 0.083 ns). The port buffers, the clock tree, the RAM branches and the spares
+are kept as they are, and so is every cell between a stream input and its register,
+because the functional constraints time those inputs with an early delay of 0 and not
+the flat pair's target (review row T2). The own abutment checks read the views written
+after the stage.
+
+Measures not taken
+~~~~~~~~~~~~~~~~~~
+
+A gate on the result word (``res_data`` and ``words_left``) was built and dropped: its
+exact load condition includes ``res_ready``, which the workload holds high, so the gate
+was open in all 51,500 cycles. Gating the RAM read registers would move the RAMs'
+clock leads. The multiplier and adder inputs of the lanes are taken in 95% of the
+cycles, and the stream registers change every cycle, so neither was gated. Fewer,
+larger leaf clusters (the builder's ``-load_ratio``) saved clock power on 2.3's
+placement but made the tree later and its balance worse with the gates in.
+
+How release 2.4 is built
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Make copies 2.3's sources with ``grade/g160_power/*.patch`` on top into
+``build/g160_power/src`` and synthesizes the copy at 6.25 ns. The floorplan, scan, grid
+and placement stages are 2.1's scripts with the spare step. The tree, routing, sizing
+and final stages are ``flow/g160_power/cts.tcl`` (with ``gate_feed.tcl`` and its own
+``ram_branch.tcl``), ``route.tcl``, ``resize.tcl`` and ``final.tcl``, reading
+``flow/g160_power/settings.tcl`` after 2.3's settings. The sign-off configuration is
+``signoff/nembus_aoa_g160_power.toml`` with the locked limits of its name, and the views
+are in ``build/g160_power/views``.
