@@ -914,3 +914,101 @@ in, meets both. The scan chains hold 503 or 504 flops, as in 2.1.
 At reset, the delay line's read port is off from the reset's assertion, as in 2.2,
 and its read address changes only after the first edge in reset (nembus-aoa
 interface, section Reset). Nothing changes at the ports.
+
+Release 2.4, the grade's base with its power recovered
+------------------------------------------------------
+
+Release 2.4 is a new layout of the grade in the outline of 1.0, with 1.0's ports,
+pins, pin order and keep-out, 2.1's spare groups and the function of 1.1 at the ports,
+cycle for cycle. ``make views-g160p`` builds its views into ``build/g160_power/views``
+under the same file names, and its LEF equals 2.3's in outline, pins, pin order,
+supply pins and keep-out (``check-lef-compare-g160`` against the 2.3 LEF). A chip that
+has made 2.3 remakes every mask for 2.4.
+
+On the bench's workload at 6.25 ns and the typical corner, 2.4 takes 46.67 mW
+against 2.3's 54.24 mW, in run g160p-first's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - 2.3 (mW)
+     - 2.4 (mW)
+   * - registers
+     - 27.92
+     - 22.77
+   * - combinational logic
+     - 11.55
+     - 11.30
+   * - clock tree
+     - 8.85
+     - 7.28
+   * - RAMs
+     - 5.92
+     - 5.32
+   * - total
+     - 54.24
+     - 46.67
+
+The saving comes from 13 clock gates in the RTL, which stop the clocks of 923
+registers in the cycles where their values go unused (nembus-aoa specification,
+section Release 2.4). ``test_mode`` opens every gate, so scan shifts and captures as
+before, and the chains still hold 503 or 504 flops. Outside memory test the test bus's
+input registers keep stale values, which no port shows.
+
+Its clock tree reaches every flop and memory clock pin from the ``clk`` pin in these
+delays, in run g160p-first (own clock-tree check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest sink
+     - latest sink
+     - skew
+   * - slow
+     - 0.909 ns
+     - 1.309 ns
+     - 0.400 ns
+   * - fast
+     - 0.380 ns
+     - 0.553 ns
+     - 0.173 ns
+
+The whole tree comes about 0.1 ns later than 2.3's. The earliest sinks are the RAM
+clock pins, which lead their read registers by 0.314 to 0.335 ns at the slow corner,
+each at least 51 ps under its ceiling. The register clock pins lie within 0.110 ns of
+each other. The hand-off SDCs take the mean arrival as 1.26 ns at the slow corner and
+0.54 ns at the fast one.
+
+Two abutted 2.4 instances give these worst stream slacks (run g160p-first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, flat
+     - hold, flat
+     - setup, models
+     - hold, models
+   * - slow
+     - 3.514 ns
+     - 1.298 ns
+     - 3.502 ns
+     - 1.314 ns
+   * - fast
+     - 5.036 ns
+     - 0.475 ns
+     - 5.032 ns
+     - 0.480 ns
+
+With the 60 ps kept for the chip's extraction and clock slew, two 2.4 neighbours
+tolerate up to 0.41 ns of skew between their ``clk`` pins in either direction, and the
+own abutment checks of 2.4 fail below 0.36 ns. Where a chip may take 2.3 in the same
+row, its 0.39 ns applies.
+
+At 2.4's ``scan_en`` pin the switch must come at least 0.165 ns (slow corner) and at
+most 35.101 ns after a rising ``clk`` edge, and at the fast corner between 0.146 and
+38.001 ns (``check-scan-enable`` on the 2.4 views). A switch at the clock edge itself,
+which 2.3 took at the slow corner, no longer meets the window. A switch at the falling
+edge, 20 ns in, meets both.

@@ -339,6 +339,76 @@ The RTL change moves the Verilator build of the bench to one warning, that
 of mutants 6, 13, 15, 25, 93 and 96 below at the same lines of the RTL, so their
 reasons hold for 2.3.
 
+Release 2.4
+-----------
+
+Release 2.4 adds 13 clock gates to 2.3's RTL and gives the active ``DELAY`` field a
+register of its own (specification, section Release 2.4). It runs release 1.1's bench
+and model unchanged on its own copy of the sources, with 2.3's extra bench runs. Every
+gate carries an assertion of its rule, so each bench run of the RTL checks that no used
+value is lost. Its own checks, all in ``make signoff-2.4`` and seen to fail on their bad
+inputs, are 2.3's on the 2.4 layout and these (figures from run ``g160p-first``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - on 2.4
+     - bad input that must fail
+   * - lint of the RTL in both simulators (``lint-g160p``)
+     - no warning
+     - 2.3's copy (two processes drive ``active_stored``)
+   * - seed sweep with the gates' assertions (``g160p-seeds``), four runs at seeds 1 to
+       128, both simulators
+     - 1,024 of 1,024 runs pass
+     - -
+   * - the gates' assertions (``check-gate-assertions-g160p-negative``)
+     - -
+     - a copy for each unit with its gates one cycle late: each fails its own gate's
+       assertion first, in both simulators
+   * - lockstep against 1.1's records, RTL and hand-off netlist
+     - 12 of 12 runs equal in every cycle
+     - result words one cycle late
+   * - two-port monitor on the hand-off netlist, ``groups`` seeds 28 and 74
+     - 24,265 and 24,322 edges with both ports enabled, none on one row
+     - 2.1's routed netlist
+   * - reset check, 2.3 mode
+     - ``B_MEN`` 3.189 ns slow and 1.252 ns fast after the common point, 0 of the 16
+       registers behind ``B_ADDR`` with a clear, worst hold 0.402 / 0.120 ns
+     - 2.2's and 2.1's views
+   * - clock tree with 2.3's bounds at the slow corner
+     - skew 0.400 ns, register spread 0.110 ns, RAM leads 0.314 to 0.335 ns against
+       ceilings of 0.375 to 0.392 ns, insertion 1.309 ns
+     - 2.1's views
+   * - two abutted instances, stream hold at the fast corner against 0.36 ns, on the
+       views written after the sizing stage
+     - 0.475 ns flat, 0.480 ns on the models
+     - 2.1's views
+   * - spare check on DEF, netlist and GDS, spare pins without a Via1 site
+     - 576 spares in 36 groups as planned, 0 of 1,476 without a site
+     - bad copies of the 2.4 layout (a spare flop's clock or scan enable behind an odd
+       number of inverters among them), 2.0's layout without spares
+   * - hand-off netlist against the routed database
+     - 92,645 instances and 121,579 pin connections equal
+     - 2.3's hand-off netlist
+   * - power breakdown of a sign-off run (``make power-breakdown-g160p``)
+     - 46.67 mW summed over 34,703 instances
+     - 2.3's run against 2.2's netlist, and a power table short of rows
+   * - own power estimate (``make power-estimate``)
+     - within 3.4% of sign-off at the tree stage and 1.7% routed
+     - another design's activity, and an empty activity file
+
+The gates' assertions run only on the RTL. On the netlists the gates are covered by
+the lockstep, the equivalence proof with the spares stripped and sign-off's own
+equivalence. The mutant draw on the 2.4 copy (run ``g160p-first``) leaves 6, 14, 17,
+93 and 96. Mutants 6, 14 and 17 are 2.3's survivors of those numbers, and 93 and 96
+are the same changes as 2.3's 92 and 95 at the lines that the patches moved. 2.3's
+survivor 27 (``tick[1]`` held at 0 in the sums read's phase) is caught on 2.4. The draw's report
+does not name the run that caught it; the memory gate's assertion on the read address
+is the likely one. Mutant 6 holds the
+configuration unit's gate enable at 1: a gate that opens more often loses no load, so
+only power shows it, which the bench does not measure.
+
 Not covered
 -----------
 
