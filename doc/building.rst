@@ -55,9 +55,9 @@ take two to three and a half hours.
 CI
 --
 
-CI runs ``make ci``. Its steps run in four lanes side by side, each lane a make of its
+CI runs ``make ci``. Its steps run in five lanes side by side, each lane a make of its
 own that runs its steps one after another, so that no two steps build the same file at
-once. The patched copies of the sources of 1.1, 2.0, 2.2 and 2.3 are made first,
+once. The patched copies of the sources of 1.1, 2.0, 2.2, 2.3 and 2.4 are made first,
 because several lanes read them. A step that no rule makes fails CI before any lane
 starts, so a step cannot pass with nothing done.
 
@@ -80,17 +80,21 @@ starts, so a step cannot pass with nothing done.
      - the lock, design and bench checks of release 2.3, and its flow through
        placement with the early check, the floorplan check and equivalence of the
        placed netlist
+   * - ``g160p``
+     - the lock, design and bench checks of release 2.4, and its flow through
+       placement with the early check, the floorplan check and equivalence of the
+       placed netlist
    * - ``function``
      - the lock, design and bench checks of 1.1, 2.0 and 2.2 (2.2's with the ``groups``
        seeds that failed on 2.1), the lockstep check of the 2.0 RTL against the 1.1 RTL
        and its bad copy, and the bad inputs of the four-state reset, lane-count, scan,
        utilisation and stream-pin checks, with the four-state and lane-count checks
-       themselves
+       themselves, and the views rule's two bad commands
 
 Releases 1.0, 2.1 and 2.2 share a lane because the spare check reads 1.0's placed
 layout as the one without spares beside 2.1's routed layout. Release 2.0 is not placed
 in CI, since 2.1 runs its stage scripts. The spare check's bad GDS and the mutant draws
-of 1.1 to 2.3 are left to ``make signoff``.
+of 1.1 to 2.4 are left to ``make signoff``.
 
 The mutant draw runs on one core. At more cores the sign-off command's runner can
 start a bench script while a process that another of its threads has just forked
@@ -101,11 +105,11 @@ at four cores took 2.1 minutes instead of 6.3, but CI took just as long, because
 
 Each lane keeps its log in ``build/ci`` and prints a line for each step with its time.
 CI fails when a lane fails, once every lane has ended, and prints the end of that
-lane's log. The last line counts the steps, for example ``ci: 33 passed, 0 failed``.
+lane's log. The last line counts the steps, for example ``ci: 39 passed, 0 failed``.
 
-CI passed on a clean clone of commit 3c7faee with an empty ``HOME`` in 7.8 minutes
-(467 s). The machine has 15 cores, and a clean build's ``make signoff`` was running
-beside it, at a load average of 3 to 5.
+CI passed on a clean clone of commit afdc6c9 with an empty ``HOME`` in 7.4 minutes
+(445 s), on the machine's 15 cores. A clean build's ``make signoff`` started beside it
+in its last minute.
 
 .. list-table::
    :header-rows: 1
@@ -115,19 +119,22 @@ beside it, at a load average of 3 to 5.
      - minutes
    * - ``mutants``
      - 1
-     - 7.7
+     - 7.4
    * - ``layouts``
      - 15
-     - 7.5
+     - 6.9
    * - ``g160r``
      - 5
-     - 1.7
+     - 1.4
+   * - ``g160p``
+     - 5
+     - 1.9
    * - ``function``
-     - 12
-     - 1.3
+     - 13
+     - 1.2
    * - ``make ci``
-     - 33
-     - 7.8
+     - 39
+     - 7.4
 
 Other targets
 -------------
