@@ -1618,7 +1618,9 @@ delay and its subtree land its registers among the others. With 23 gated branche
 own skew bound of 0.3 ns left the registers spread over 0.121 ns at the tree stage on
 a first 2.4 placement (2.3: 0.071 ns), which routing would widen past the 0.15 ns
 bound. A bound of 0.1 ns held them within 0.067 ns, so the 2.4 stage builds with
-``-max_skew 0.1`` and keeps 2.3's clusters (at most 8 sinks, 120 um). The whole tree
+``-max_skew 0.1`` and keeps 2.3's clusters (at most 8 sinks, 120 um). On the
+workload's activity the tighter bound costs about 1.5 mW of clock power at the tree
+stage (run ``g160p-first``), which the goal leaves room for. The whole tree
 then comes about 0.12 ns later than 2.3's (registers at 1.28 to 1.36 ns after ``clk``
 against 1.16 to 1.23 ns), since the ungated branches are delayed to meet the gated
 ones.

@@ -114,56 +114,67 @@ workload.
      - registers (ns)
      - spread before / after branches (ns)
      - clock (mW, default activity)
+     - own estimate, total / clock (mW)
    * - 2.3's (skew bound 0.3 ns)
      - 630
      - 1.293 to 1.414
      - 0.121 / 0.121
      - 5.97
+     - 47.60 / 7.05
    * - sharper slew aim (load ratio 0.5)
      - 598
      - 1.252 to 1.339
      - 0.087 / 0.125
      - 7.70
+     - 49.71 / 9.12
    * - sharper slew aim (load ratio 0.4)
      - 649
      - 1.329 to 1.400
      - 0.070 / 0.097
      - 8.97
+     - not run
    * - slew limit 0.09 ns
      - 803
      - 1.292 to 1.406
      - 0.114 / 0.112
      - 6.69
+     - not run
    * - skew bound 0.2 ns
      - 802
      - 1.261 to 1.353
      - 0.092 / 0.159
      - 6.59
+     - 48.20 / 7.64
    * - skew bound 0.15 ns
      - 629
      - 1.220 to 1.352
      - 0.132 / 0.163
      - 6.02
+     - not run
    * - skew bound 0.15 ns, load ratio 0.5
      - 676
      - 1.286 to 1.358
      - 0.072 / 0.142
      - 7.03
+     - not run
    * - skew bound 0.1 ns
      - 650
      - 1.445 to 1.512
      - 0.067 / 0.077
      - 7.08
+     - 49.18 / 8.54
    * - gated subtrees built first
      - 815
      - 1.317 to 1.406
      - 0.090 / 0.133
      - 6.61
+     - not run
    * - gates' insertion ignored
      - 646
      - 0.942 to 1.866
      - 0.924 / 0.930
      - 6.11
+     - not run
 
 With the gates' insertion ignored, the 1,963 registers behind no gate came at 0.94 to
 0.99 ns, and each gate's branch added 0.55 to 0.90 ns behind its clock pin. Feeding
@@ -171,7 +182,10 @@ the gates from nets early enough (0.1 to 0.4 ns) would need taps at the tree's r
 hung on ``clk`` and ``clknet_0_clk``, the gates delayed every other register by 0.3 ns.
 The stage therefore keeps the builder's balance with its skew bound at 0.1 ns, the only
 option whose spread stayed under 0.08 ns after the RAM branches, and its feed moves a
-gate only where no register comes later.
+gate only where no register comes later. The own estimate on the workload's activity
+puts the price of that bound at 1.5 mW of clock power at the tree stage (49.18 against
+47.60 mW with 2.3's bound), which the goal leaves room for; a bound of 0.2 ns cost
+0.6 mW but spread the registers over 0.159 ns after the RAM branches.
 
 On the 2.4 placement the built tree has 1,998 registers behind no gate at 1.279 to
 1.340 ns and the gated ones at 1.302 to 1.362 ns (``cts_gates_branches.rpt``). Six gates'

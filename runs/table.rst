@@ -219,3 +219,13 @@ RAMs without fill.
      - 0 in 2.3's final congestion report; none in 2.2's ECO route
      - 0
      - 848,032 (2.3), 846,105 (2.1, 2.2), 836,256 (2.0), 836,090 (1.1), 833,633 (1.0)
+   * - ``g160p-first``, release 2.4, power recovery on the grade's base
+     - GDS, own checks, whole sign-off (record row missing until the release run),
+       46.67 mW
+     - 0 (worst +0.348, a RAM read)
+     - 0
+     - +0.109
+     - 1 track over the planning capacity after the incremental route, with free
+       tracks
+     - 0
+     - 846,054
