@@ -412,6 +412,7 @@ $(SIGNOFF_CONFIGS:%=signoff-run-%): signoff-run-%:
 signoff: all signoff-checks checks-eco1 equivalence-eco1 signoff-checks-g160 signoff-checks-g160s signoff-checks-g160e2 \
     signoff-checks-g160r signoff-checks-g160p
 	$(MAKE) --no-print-directory signoff-runs
+	$(MAKE) --no-print-directory power-breakdowns
 
 # The sign-off runs alone, on what is built
 signoff-runs:

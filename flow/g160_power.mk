@@ -199,7 +199,7 @@ G160P_OWN_CHECKS := check-lef-compare-g160 check-netlist-match check-netlist-mat
     check-reset-lead-g160r-negative check-clock-tree-g160r check-clock-tree-g160r-negative \
     check-abutment-g160r check-abutment-g160r-negative check-abutment-flat-g160r check-abutment-flat-g160r-negative \
     g160p-seeds check-gate-assertions-g160p-negative check-two-port-monitor-g160p \
-    check-two-port-monitor-g160p-negative lint-g160p lint-g160p-negative power-breakdown-negative
+    check-two-port-monitor-g160p-negative lint-g160p lint-g160p-negative
 
 .PHONY: signoff-checks-g160p check-netlist-match-g160p-negative
 signoff-checks-g160p: checks-g160p equivalence-g160p g160p-ram-clock

@@ -8,7 +8,10 @@ POWER_BREAKDOWN := python3 scripts/power_breakdown.py
 POWER_SOURCE_G160R ?= build/signoff/nembus_aoa_g160_respin
 POWER_SOURCE_G160P ?= build/signoff/nembus_aoa_g160_power
 
-.PHONY: power-breakdown-g160r power-breakdown-g160p power-breakdown-negative
+.PHONY: power-breakdowns power-breakdown-g160r power-breakdown-g160p power-breakdown-negative
+
+# After the sign-off runs, since each breakdown and the bad inputs read them
+power-breakdowns: power-breakdown-g160r power-breakdown-g160p power-breakdown-negative
 
 power-breakdown-g160r: scripts/power_breakdown.py
 	@mkdir -p $(G160R)/power
