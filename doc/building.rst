@@ -32,7 +32,10 @@ early, and each of the others starts as soon as a run ends. Each run writes its 
 to ``build/signoff/logs`` (``nembus_aoa_g160_power.log``, for example) and prints the
 last lines of it when it ends. The target fails once all runs have ended if any run
 failed or left no exit status, and it names those configurations.
-``make signoff-runs`` starts the same runs on what is already built. ``make release``
+After the runs, ``make power-breakdowns`` sums the power of 2.3's and 2.4's runs by
+kind, unit, tree level and register group (``build/g160_respin/power``,
+``build/g160_power/power``) and sees the script fail on its bad inputs, which read
+those runs too. ``make signoff-runs`` starts the same runs on what is already built. ``make release``
 runs the release bars in the same way, with logs named ``release_NAME.log`` and
 reports in ``build/signoff/release_NAME``.
 

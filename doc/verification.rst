@@ -391,7 +391,8 @@ inputs, are 2.3's on the 2.4 layout and these (figures from run ``g160p-first``)
    * - hand-off netlist against the routed database
      - 92,645 instances and 121,579 pin connections equal
      - 2.3's hand-off netlist
-   * - power breakdown of a sign-off run (``make power-breakdown-g160p``)
+   * - power breakdown of a sign-off run (``make power-breakdowns``, after the sign-off
+       runs of ``make signoff``, which it reads)
      - 46.67 mW summed over 34,703 instances
      - 2.3's run against 2.2's netlist, and a power table short of rows
    * - own power estimate (``make power-estimate``)
