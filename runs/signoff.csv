@@ -55,6 +55,20 @@ nembus_aoa_g160_eco2,setup_slack_ns,0.407725
 nembus_aoa_g160_eco2,synth_cells,29595
 nembus_aoa_g160_eco2,timed_endpoints,28861
 nembus_aoa_g160_eco2,wire_length_um,1.88196e+06
+nembus_aoa_g160_power,bench_scan_cycles,16384
+nembus_aoa_g160_power,cell_area_um2,553653
+nembus_aoa_g160_power,core_area_um2,1.50207e+06
+nembus_aoa_g160_power,die_area_um2,1.52116e+06
+nembus_aoa_g160_power,excepted_endpoints,4190
+nembus_aoa_g160_power,exceptions,12
+nembus_aoa_g160_power,hold_slack_ns,0.109388
+nembus_aoa_g160_power,max_delays_ns,24
+nembus_aoa_g160_power,period_ns,6.25
+nembus_aoa_g160_power,power_mw,46.6727
+nembus_aoa_g160_power,setup_slack_ns,0.347543
+nembus_aoa_g160_power,synth_cells,29427
+nembus_aoa_g160_power,timed_endpoints,28852
+nembus_aoa_g160_power,wire_length_um,1.86676e+06
 nembus_aoa_g160_respin,bench_scan_cycles,16384
 nembus_aoa_g160_respin,cell_area_um2,555631
 nembus_aoa_g160_respin,core_area_um2,1.50207e+06
