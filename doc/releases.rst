@@ -23,9 +23,13 @@ spare AND and four spare delay cells wired in Via1 to Metal4 of the routed 2.1 l
 RTL (``grade/g160_respin/``), laid out again from synthesis with 2.1's floorplan and
 spare step, sink clusters bounded at 120 um, each RAM's clock pins on a branch buffer
 of their own, the stream inputs' hold repaired to the flat pair's 0.36 ns, and a Via1
-site held free at every spare pin through routing (``flow/g160_respin/``). Earlier
-releases' scripts, constraints and databases are unchanged and rebuild
-byte-identical.
+site held free at every spare pin through routing (``flow/g160_respin/``). Release 2.4
+is that base with its power recovered: 13 clock gates written in the RTL
+(``grade/g160_power/``), a tree stage that balances the gated branches within a
+skew bound of 0.1 ns, hold repair with delay cells alone, and a sizing stage after
+routing (``flow/g160_power/``), for 46.67 mW on the bench's workload against 2.3's
+54.24 mW. Earlier releases' scripts, constraints and databases are unchanged and
+rebuild byte-identical.
 
 Releases 1.0 to 2.2 are signed off. From a clean checkout, ``make signoff`` builds
 release 1.0, the ECO of 1.1, the grade, the grade with spares and the metal-only ECO
@@ -34,7 +38,13 @@ of 2.2, runs the project's own checks on each routed block and its views, and en
 then applies the release bars to all five, with nothing open. Release 2.3 is signed
 off with them on one clean build of 3c7faee: every own check of the six releases,
 ``SIGNOFF PASS`` for the six configurations (2.3's with ``--record``) and the release
-bars for all six with nothing open (run ``release-2.3``).
+bars for all six with nothing open (run ``release-2.3``). Release 2.4 is signed off with
+all seven on one clean build (run ``release-2.4``): every own check, ``SIGNOFF PASS``
+for the seven configurations with ``--record``, three at a time, and the release bars
+for all seven with nothing open. That build's ``make signoff`` ran at 8c921e1 and
+stopped at its last own check, the power breakdown's bad input, which needs a sign-off
+run; a5b70d2 moved the breakdowns after the runs, and the runs, the breakdowns and
+the bars then ran from it on the same build.
 
 Releases by commit
 ------------------
@@ -80,6 +90,11 @@ its ``make signoff`` ran.
      - ``signoff/nembus_aoa_g160_respin.toml``
      - ``make views-g160r``, in ``build/g160_respin/views``
      - ``release-2.3``, with the record ``g160r-first``
+   * - 2.4, the grade's base with its power recovered
+     - a5b70d2
+     - ``signoff/nembus_aoa_g160_power.toml``
+     - ``make views-g160p``, in ``build/g160_power/views``
+     - ``release-2.4``, with 2.3's power breakdown and the record ``g160p-first``
 
 Release 1.0 is also tagged ``v1.0``, and its RTL was frozen at commit 9518264 (tag
 ``rtl-freeze``) with the outline fixed at a die of 1,507.20 x 1,009.26 um, which the
@@ -89,16 +104,21 @@ multiplexer, for the equivalence check's glitch guard (run ``glitch_guard``). Th
 level stops at elaboration for a lane count other than 4 or 8, which used to build
 with receivers left undriven, and the eight-lane netlist stayed the same (run
 ``lanes_4``). ``make build-1.0``, ``build-1.1``, ``build-2.0``, ``build-2.1``,
-``build-2.2`` and ``build-2.3`` build each release (1.1 on 1.0's database, 2.2 on
-2.1's), and ``make signoff-1.0`` to ``signoff-2.3`` run each release's own checks and
-sign-off alone.
+``build-2.2``, ``build-2.3`` and ``build-2.4`` build each release (1.1 on 1.0's
+database, 2.2 on 2.1's), and ``make signoff-1.0`` to ``signoff-2.4`` run each
+release's own checks and sign-off alone.
 
 Pictures
 --------
 
 ``make picture-g160s`` draws the routed block of release 2.1 and its spare groups,
 ``make picture-g160e2`` the routed block of release 2.2 and its changed nets, and
-``make picture-g160r`` the routed block of release 2.3, which the README shows.
+``make picture-g160r`` the routed block of release 2.3, and ``make picture-g160p``
+that of release 2.4, which the README shows.
+
+.. image:: layout_g160_respin.png
+   :width: 480
+   :alt: the routed block of release 2.3
 
 .. image:: layout_g160_spares.png
    :width: 480
@@ -125,7 +145,9 @@ at commit 7e4f679 (each run's ``make signoff`` and release bars), unless the row
 another run. Release 1.0's figures are in run ``release-1.0``, and they equal 1.1's
 wherever the ECO did not change them. Release 2.3's figures are in the README's table and
 in run ``g160r-first``, with a table of 2.1 against 2.3; the clean build of run
-``release-2.3`` equals that run's file for file. Runs are recorded in ``runs/``.
+``release-2.3`` equals that run's file for file. Release 2.4's figures are in the
+README's table and in run ``g160p-first``, with a table of 2.3 against 2.4. Runs are
+recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -331,6 +353,42 @@ abutment check, two routed instances with their parasitics.
 
 Open items
 ----------
+
+Release 2.4
+~~~~~~~~~~~
+
+Release 2.4 meets its power goal (46.67 mW against 48.8 mW) with every bound of 2.3
+held, and closes three of 2.3's items: ``make signoff`` and ``make release`` run the
+configurations side by side themselves, the spare check has a bad copy with a spare
+flop behind an odd number of inverters (on its clock and on its scan enable), and the
+views rule stops when only one of ``VIEWS`` and ``VIEWS_DB`` is named. The ``DELAY``
+field has a register of its own, and the 2.4 RTL lints clean in both simulators. Its
+skew (0.400 ns) and RAM leads (at least 51 ps under their ceilings) leave more room
+than 2.3's. What stays open for 2.4:
+
+* The gated registers come 0.080 to 0.129 ns later than 2.3's latest register on its
+  built tree (1.233 ns), the figure that review row T3 set. The builder balances each
+  gated branch against the whole tree, and the 2.4 tree comes about 0.12 ns later
+  than 2.3's as a whole. Six gates' registers lie up to 22 ps above the latest
+  register behind no gate. A trunk of its own that fed the gates from near the root
+  would be needed to meet the figure; the skew, spread and lead bounds hold
+  (run ``g160p-first``).
+* The RAM branch step tries its two-buffer form for every RAM and kept one buffer for
+  all four. A trial that forced the form routed three of the four leads under the
+  0.30 ns floor, so a branch of two buffers has still not been through sign-off.
+* The sizing stage saved 0.04 mW against 0.3 mW estimated, and at a margin of 0.20 ns
+  the resizer took its whole repair back, so the stage runs at 0.18 ns.
+* The gates' assertions run on the RTL only. The netlists are covered by lockstep and
+  equivalence.
+* Sign-off's activity gives ``sin_data[0]`` to ``sin_data[97]``, and the nets from
+  them to the west registers' data pins, no toggles in the workload, while those
+  registers' outputs toggle in half the cycles. Its power therefore leaves out about
+  0.5 mW of the stream's input cells in 2.3 and 2.4 alike. The power item passes with
+  room for it, so no pending row stands; the own estimate, which counts those toggles,
+  gives 47.49 mW for the routed 2.4 block, 1.017 times sign-off's figure as on 2.3
+  (run ``g160p-first``).
+* Mutant 6 holds a gate's enable at 1, which loses no value and shows only as power,
+  which the bench does not measure.
 
 Release 2.3
 ~~~~~~~~~~~

@@ -349,6 +349,9 @@ sign-off's figure as on 2.3:
    * - setup, slow / typical / fast (functional)
      - +0.365 / +1.232 / +1.500 ns
      - +0.348 / +1.151 / +1.452 ns
+   * - whole-path setup on the views, slow
+     - +0.314 ns
+     - +0.053 ns (``u_fit_engine.tick[1]`` to ``stage_y[0][26]``)
    * - hold, slow / typical / fast (all modes)
      - +0.260 / +0.159 / +0.083 ns
      - +0.303 / +0.193 / +0.109 ns
