@@ -48,12 +48,10 @@ sign-off command locks that file while a run rewrites its own rows. ``SIGNOFF`` 
 the command, so a stand-in can try the schedule without a real run
 (``make signoff-runs SIGNOFF=echo``).
 
-A configuration took 17 to 30 minutes at eight cores alone. In run ``release-2.3``
-six runs took 40 minutes three at a time, about 20 minutes a round, and the release
-bars took 22 minutes. Seven runs take three rounds, so ``make signoff`` should spend
-about an hour on them after its checks (90 minutes if every run took 30), and
-``make release`` about half an hour. One after another, the seven sign-off runs would
-take two to three and a half hours.
+A configuration took 17 to 30 minutes at eight cores alone. In run ``release-2.4`` the
+builds and own checks of the seven releases took 1 h 52 min, the seven sign-off runs
+three at a time 60 minutes, and the release bars 33 minutes, on the machine's 15 cores
+and 47 GB.
 
 CI
 --
