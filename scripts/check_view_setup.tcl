@@ -17,16 +17,33 @@ foreach name {VIEW_SETUP_NETLIST VIEW_SETUP_SPEF VIEW_SETUP_SDC} {
         fail "cannot read $::env($name)"
     }
 }
-foreach lib [dict get $corner_libs slow] {
+
+# Standard cells as sign-off reads them
+# Sign-off times the cells with the open flow platform's slow Liberty, an older
+# revision than the kit's (0.1.3 against 0.1.4) whose cells are 4 to 7% faster.
+# The check reads the same file, so that its slack is sign-off's and not about
+# 0.25 ns below it on long logic paths. The RAM models are the kit's in both.
+set cell_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set slow_libs [lmap lib [dict get $corner_libs slow] {
+    if {[file tail $lib] eq [file tail $cell_lib]} {
+        set lib $cell_lib
+    }
+    set lib
+}]
+if {$cell_lib ni $slow_libs} {
+    fail "no standard-cell Liberty of the slow corner to replace with sign-off's"
+}
+foreach lib $slow_libs {
     if {![file readable $lib]} {
         fail "cannot read $lib"
     }
 }
 
 # Routed block at the slow corner
-foreach lib [dict get $corner_libs slow] {
+foreach lib $slow_libs {
     read_liberty $lib
 }
+puts "view_setup_cell_liberty $cell_lib"
 read_verilog $::env(VIEW_SETUP_NETLIST)
 link_design $design
 read_spef $::env(VIEW_SETUP_SPEF)
