@@ -56,10 +56,11 @@ and 47 GB.
 CI
 --
 
-CI runs ``make ci``. Its steps run in five lanes side by side, each lane a make of its
+CI runs ``make ci``. Its steps run in six lanes side by side, each lane a make of its
 own that runs its steps one after another, so that no two steps build the same file at
 once. The patched copies of the sources of 1.1, 2.0, 2.2, 2.3 and 2.4 are made first,
-because several lanes read them. A step that no rule makes fails CI before any lane
+because several lanes read them, and so is 2.4's synthesized netlist, which the
+``g160p`` and ``g160c`` lanes both read. A step that no rule makes fails CI before any lane
 starts, so a step cannot pass with nothing done.
 
 .. list-table::
@@ -84,7 +85,12 @@ starts, so a step cannot pass with nothing done.
    * - ``g160p``
      - the lock, design and bench checks of release 2.4, and its flow through
        placement with the early check, the floorplan check and equivalence of the
-       placed netlist
+       placed netlist, then 2.4's placed layout as the bad input of 3.0's floorplan
+       and utilisation checks
+   * - ``g160c``
+     - release 3.0 through placement from 2.4's netlist, with the early check, the
+       floorplan and utilisation checks against 3.0's settings and equivalence of the
+       placed netlist with 2.4's RTL
    * - ``function``
      - the lock, design and bench checks of 1.1, 2.0 and 2.2 (2.2's with the ``groups``
        seeds that failed on 2.1), the lockstep check of the 2.0 RTL against the 1.1 RTL

@@ -2,11 +2,32 @@
 
 source flow/settings.tcl
 
+# Release settings
+# A release with an outline of its own names its settings file, which is read
+# after 1.0's. It gives the utilisation target and may set the tolerance, the
+# aspect range and the core's rows and sites.
+if {[info exists ::env(FLOORPLAN_SETTINGS)] && $::env(FLOORPLAN_SETTINGS) ne ""} {
+    if {![file readable $::env(FLOORPLAN_SETTINGS)]} {
+        puts "FAIL settings: no readable settings in FLOORPLAN_SETTINGS ($::env(FLOORPLAN_SETTINGS))"
+        exit 1
+    }
+    source $::env(FLOORPLAN_SETTINGS)
+}
+
 # Targets of the specification
-set utilization_target 53.0
-set utilization_tolerance $::env(UTILISATION_TOLERANCE_PCT)
+set utilization_target [expr {100.0 * $target_utilization}]
+if {[info exists utilization_tolerance_pct]} {
+    set utilization_tolerance $utilization_tolerance_pct
+} else {
+    set utilization_tolerance $::env(UTILISATION_TOLERANCE_PCT)
+}
+if {![info exists aspect_range]} {
+    # 1.0's plan range
+    set aspect_range {1.4 1.6}
+}
 set keepout_target 120.0
-set aspect_range {1.4 1.6}
+set inset_sites 8
+set inset_rows 1
 set chain_target 8
 set fanout_limit 8
 set layer_order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
@@ -66,7 +87,34 @@ set die_height [expr {[$die dy] / double($dbu)}]
 # Outline
 set aspect [expr {$die_width / $die_height}]
 verdict [expr {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1]}] outline \
-    [format "die %.2f x %.2f um, %.2f:1 east-west" $die_width $die_height $aspect]
+    [format "die %.2f x %.2f um, %.2f:1 east-west, range %s to %s" $die_width $die_height $aspect {*}$aspect_range]
+
+# A release that fixes its core in rows and sites holds the die to them, with
+# the insets of 1.0 to 2.4 (eight sites at the west and east, one row at the
+# north and south), and to its area goal.
+if {[info exists core_rows] && [info exists core_sites]} {
+    foreach lib [$db getLibs] {
+        if {[set found [$lib findSite $site]] ne "NULL"} {
+            set site_width [$found getWidth]
+            set row_height [$found getHeight]
+        }
+    }
+    set wanted_core [list [expr {[$die xMin] + $inset_sites * $site_width}] [expr {[$die yMin] + $inset_rows * $row_height}] \
+        [expr {[$die xMin] + ($inset_sites + $core_sites) * $site_width}] \
+        [expr {[$die yMin] + ($inset_rows + $core_rows) * $row_height}]]
+    set wanted_width [expr {($core_sites + 2 * $inset_sites) * $site_width}]
+    set wanted_height [expr {($core_rows + 2 * $inset_rows) * $row_height}]
+    verdict [expr {[$die dx] == $wanted_width && [$die dy] == $wanted_height
+        && [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] eq $wanted_core}] outline_size \
+        [format "die %.2f x %.2f um, wanted %.2f x %.2f um (%d sites and %d rows of core inside the insets)" \
+            $die_width $die_height [expr {$wanted_width / double($dbu)}] [expr {$wanted_height / double($dbu)}] \
+            $core_sites $core_rows]
+}
+if {[info exists die_area_goal_um2]} {
+    set die_area [expr {$die_width * $die_height}]
+    verdict [expr {$die_area <= $die_area_goal_um2}] outline_area \
+        [format "die %.0f um2, goal at most %.0f um2" $die_area $die_area_goal_um2]
+}
 
 # Keep-out
 set keepout_left [expr {[$die xMax] - round($keepout_target * $dbu)}]

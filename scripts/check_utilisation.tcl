@@ -2,12 +2,25 @@
 
 source flow/settings.tcl
 
-set target_pct 53.0
-set tolerance_pct $::env(UTILISATION_TOLERANCE_PCT)
-
 proc fail {text} {
     puts "FAIL utilisation: $text"
     exit 1
+}
+
+# Release settings
+# A release with an outline of its own names its settings file, which is read
+# after 1.0's and gives the target and, where it sets one, the tolerance.
+if {[info exists ::env(FLOORPLAN_SETTINGS)] && $::env(FLOORPLAN_SETTINGS) ne ""} {
+    if {![file readable $::env(FLOORPLAN_SETTINGS)]} {
+        fail "no readable settings in FLOORPLAN_SETTINGS ($::env(FLOORPLAN_SETTINGS))"
+    }
+    source $::env(FLOORPLAN_SETTINGS)
+}
+set target_pct [expr {100.0 * $target_utilization}]
+if {[info exists utilization_tolerance_pct]} {
+    set tolerance_pct $utilization_tolerance_pct
+} else {
+    set tolerance_pct $::env(UTILISATION_TOLERANCE_PCT)
 }
 
 if {![info exists ::env(CHECK_DEF)] || ![file readable $::env(CHECK_DEF)]} {

@@ -28,20 +28,30 @@ CI_G160R_LAYOUT := g160r-place early-g160r check-floorplan-g160r ci-equivalence-
 CI_LANE_g160r := ci-g160r $(CI_G160R_LAYOUT)
 
 # Release 2.4
+# Its placed layout is also the bad input of 3.0's floorplan and utilisation
+# checks, which therefore run here once it is made.
 CI_G160P_LAYOUT := g160p-place early-g160p check-floorplan-g160p ci-equivalence-g160p
-CI_LANE_g160p := ci-g160p $(CI_G160P_LAYOUT)
+CI_LANE_g160p := ci-g160p $(CI_G160P_LAYOUT) check-floorplan-g160c-negative check-utilisation-g160c-negative
+
+# Release 3.0
+# It is laid out from 2.4's netlist, which is made before the lanes start. This
+# lane's makes take that netlist as it is (-o), because its rule rewrites the
+# list of its inputs' checksums at every call and the g160p lane calls it too.
+CI_G160C_LAYOUT := g160c-place early-g160c check-floorplan-g160c check-utilisation-g160c ci-equivalence-g160c
+CI_LANE_g160c := $(CI_G160C_LAYOUT)
+CI_MAKE_OPTIONS_g160c := -o $(G160P)/synth/nembus_aoa.v
 
 # Function checks of 1.1 and 2.x, lockstep and own checks without a layout
 CI_LANE_function := ci-eco1 ci-g160 ci-g160e2 check-lockstep-rtl check-lockstep-negative check-xcheck check-views-db-negative \
     check-xcheck-negative check-lanes check-lanes-negative check-scan-negative check-utilisation-negative \
     check-stream-pins-negative
 
-CI_LANES := mutants layouts g160r g160p function
+CI_LANES := mutants layouts g160r g160p g160c function
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
-.PHONY: ci ci-steps ci-sources $(CI_LANES:%=ci-lane-%) ci-function ci-eco1 ci-equivalence ci-g160r ci-g160p
+.PHONY: ci ci-steps ci-sources ci-netlists $(CI_LANES:%=ci-lane-%) ci-function ci-eco1 ci-equivalence ci-g160r ci-g160p
 
-ci: ci-steps ci-sources
+ci: ci-steps ci-sources ci-netlists
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
 	@echo "ci: lanes $(CI_LANES) started"; \
@@ -69,7 +79,7 @@ $(CI_LANES:%=ci-lane-%): ci-lane-%:
 	@lane_start=$$(date +%s); \
 	for step in $(CI_LANE_$*); do \
 	    start=$$(date +%s); \
-	    $(MAKE) --no-print-directory $$step || { echo "ci: step $$step failed after $$(($$(date +%s) - start)) s"; exit 1; }; \
+	    $(MAKE) --no-print-directory $(CI_MAKE_OPTIONS_$*) $$step || { echo "ci: step $$step failed after $$(($$(date +%s) - start)) s"; exit 1; }; \
 	    echo "ci: step $$step passed in $$(($$(date +%s) - start)) s"; \
 	done; \
 	echo "ci: lane $* passed in $$(($$(date +%s) - lane_start)) s"
@@ -94,6 +104,16 @@ ci-steps:
 # Patched copies of the sources
 # Lanes read them side by side, so they are made before the lanes start.
 ci-sources: eco1-src g160-src g160e2-src g160r-src g160p-src
+
+# 2.4's netlist and 3.0's copy of it
+# The 2.4 and 3.0 lanes both read the netlist, so it is made here, first by its
+# inputs' checksums and then no older than its sources. The equivalence
+# checker's make goes by timestamps and would otherwise synthesize 2.4 again in
+# the g160p lane after a fresh copy of unchanged sources.
+ci-netlists: ci-sources
+	$(MAKE) --no-print-directory g160p-synth
+	$(MAKE) --no-print-directory $(G160P)/synth/nembus_aoa.v $(G160P_SYNTH_VARS)
+	$(MAKE) --no-print-directory g160c-synth
 
 # Function checks
 ci-function:
