@@ -7,11 +7,12 @@
 POWER_BREAKDOWN := python3 scripts/power_breakdown.py
 POWER_SOURCE_G160R ?= build/signoff/nembus_aoa_g160_respin
 POWER_SOURCE_G160P ?= build/signoff/nembus_aoa_g160_power
+POWER_SOURCE_G160C ?= build/signoff/nembus_aoa_g160_compact
 
-.PHONY: power-breakdowns power-breakdown-g160r power-breakdown-g160p power-breakdown-negative
+.PHONY: power-breakdowns power-breakdown-g160r power-breakdown-g160p power-breakdown-g160c power-breakdown-negative
 
 # After the sign-off runs, since each breakdown and the bad inputs read them
-power-breakdowns: power-breakdown-g160r power-breakdown-g160p power-breakdown-negative
+power-breakdowns: power-breakdown-g160r power-breakdown-g160p power-breakdown-g160c power-breakdown-negative
 
 power-breakdown-g160r: scripts/power_breakdown.py
 	@mkdir -p $(G160R)/power
@@ -22,6 +23,11 @@ power-breakdown-g160p: scripts/power_breakdown.py
 	@mkdir -p $(G160P)/power
 	$(POWER_BREAKDOWN) --run build/signoff/nembus_aoa_g160_power --netlist $(G160P_PD)/final.v \
 	    --out $(G160P)/power/breakdown.txt --source "$(POWER_SOURCE_G160P)"
+
+power-breakdown-g160c: scripts/power_breakdown.py
+	@mkdir -p $(G160C)/power
+	$(POWER_BREAKDOWN) --run build/signoff/nembus_aoa_g160_compact --netlist $(G160C_PD)/final.v \
+	    --out $(G160C)/power/breakdown.txt --source "$(POWER_SOURCE_G160C)"
 
 # Bad inputs: 2.3's run against 2.2's netlist, and 2.3's run with a power
 # table that lost its last hundred rows
