@@ -95,7 +95,7 @@ g160c-gds: $(G160C_PD)/final.gds
 
 # Clock tree: 2.4's stage
 $(G160C_PD)/cts.inputs: $(G160C_PD)/4_place.odb $(G160C_SETTINGS) flow/cts.tcl flow/g160_power/cts.tcl \
-    flow/g160_compact/cts.tcl flow/g160_power/ram_branch.tcl flow/g160_power/gate_feed.tcl \
+    flow/g160_compact/cts.tcl flow/g160_power/ram_branch.tcl flow/g160_compact/ram_branch.tcl flow/g160_power/gate_feed.tcl \
     flow/g160_respin/stream_hold.tcl flow/g160_respin/tree_report.tcl flow/g160/ram_clock.tcl \
     flow/timing_reports.tcl constraints/g160/func.sdc FORCE
 	$(inputs)
@@ -104,7 +104,7 @@ $(G160C_PD)/5_cts.odb: $(G160C_PD)/cts.inputs
 
 # Routing: 2.4's stage
 $(G160C_PD)/route.inputs: $(G160C_PD)/5_cts.odb $(G160C_SETTINGS) flow/route.tcl flow/g160_power/route.tcl \
-    flow/g160_compact/route.tcl flow/g160_power/ram_branch.tcl flow/g160_respin/stream_hold.tcl \
+    flow/g160_compact/route.tcl flow/g160_power/ram_branch.tcl flow/g160_compact/ram_branch.tcl flow/g160_respin/stream_hold.tcl \
     flow/g160_respin/spare_access.tcl flow/timing_reports.tcl constraints/g160/func.sdc FORCE
 	$(inputs)
 $(G160C_PD)/6_2_route.odb: $(G160C_PD)/route.inputs

@@ -40,3 +40,19 @@ set test_bus_padding_sites 0
 # Share of Metal2 that the router leaves unplanned over the south group, for
 # the pins' own access
 set south_group_metal2_cut 0.0
+
+# RAM clock branches
+# On the global routes each branch is aimed at the window's middle plus the
+# drop that the RAM's lead shows from global to detailed routes. 2.4's one drop
+# of -0.02 ns (detailed routes 0.02 ns above global ones) left the first 3.0
+# layout's coefficient memory at 0.276 ns and its delay line at 0.295 ns,
+# under the 0.30 ns floor. On that layout, with the views' slow extraction,
+# the leads of the two south RAMs came out 0.020 ns under their global-route
+# figures, bank 0's 0.002 ns under and bank 1's 0.011 ns over, so each RAM takes
+# the drop measured there, rounded to 10 ps.
+set ram_branch_route_drop_by_ram {
+    u_coef.u_ram 0.02
+    u_delay.u_ram 0.02
+    u_sums_0.u_ram 0.0
+    u_sums_1.u_ram -0.01
+}
