@@ -238,6 +238,53 @@ def edge_order(macro, path):
     return {edge: [name for _, name in sorted(pins)] for edge, pins in edges.items()}
 
 
+def plain(value):
+    return Decimal(format(value.normalize(), "f"))
+
+
+def footprint(figure):
+    """A shape without its place: layer, kind, mask, width and height."""
+    layer, kind, mask, points = figure
+    xs, ys = points[0::2], points[1::2]
+    return layer, kind, mask, plain(max(xs) - min(xs)), plain(max(ys) - min(ys))
+
+
+def supply_widths(shapes):
+    """Layers and stripe widths of a supply pin, whose stripe count follows the outline."""
+    return {(layer, kind, mask, min(width, height)) for layer, kind, mask, width, height in map(footprint, shapes)}
+
+
+def show_footprint(key):
+    layer, kind, mask, *sizes = key
+    return " ".join([layer, kind] + (["MASK", mask] if mask else []) + [" x ".join(str(value) for value in sizes)])
+
+
+def stream_pairs(macro, path, edges):
+    """West stream inputs (sin_*) against their east outputs (sout_*): the same
+    offset from the south edge, layer and shape, as neighbours abut."""
+    bottom = outline_box(macro, path)[1]
+    east = set(edges.get("east", []))
+    pairs = []
+    faults = []
+    for name in edges.get("west", []):
+        if not name.startswith("sin_"):
+            continue
+        partner = "sout_" + name[len("sin_"):]
+        if partner not in east:
+            faults.append(f"{name} has no partner {partner} on the east edge")
+            continue
+        places = []
+        for pin in (name, partner):
+            places.append(sorted((show_footprint(footprint(figure)), plain(min(figure[3][1::2]) - bottom),
+                                  plain(max(figure[3][1::2]) - bottom)) for figure in macro["pins"][pin]["shapes"]))
+        if places[0] != places[1]:
+            where = [", ".join(f"{text} from {low} to {high} um" for text, low, high in place) for place in places]
+            faults.append(f"{partner} ({where[1]}) is not at {name}'s offset ({where[0]})")
+            continue
+        pairs.append(name)
+    return pairs, faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("before")
@@ -246,10 +293,16 @@ def main():
     parser.add_argument("--keepout-um", type=Decimal, required=True,
                         help="side of the square keep-out at the north-east corner")
     parser.add_argument("--keepout-layers", default="Metal1,Metal2,Metal3,Metal4")
-    parser.add_argument("--new-layout", action="store_true",
-                        help="after is a new layout of the same block: compare the pins' order along each edge "
-                             "and leave the antenna figures, which follow its own cells and wires")
+    modes = parser.add_mutually_exclusive_group()
+    modes.add_argument("--new-layout", action="store_true",
+                       help="after is a new layout of the same block: compare the pins' order along each edge "
+                            "and leave the antenna figures, which follow its own cells and wires")
+    modes.add_argument("--new-outline", action="store_true",
+                       help="after is the same block in another outline: as --new-layout, but the SIZE and the "
+                            "pins' offsets may change, while every pin keeps its layers and widths, and the west "
+                            "stream pins must meet their east partners")
     arguments = parser.parse_args()
+    new_layout = arguments.new_layout or arguments.new_outline
 
     differences = []
 
@@ -265,7 +318,7 @@ def main():
                 raise Failure(f"{path} has no pins in MACRO {arguments.macro}")
         if before["dbu"] != after["dbu"]:
             raise Failure(f"DATABASE MICRONS is {before['dbu']} before and {after['dbu']} after")
-        if arguments.new_layout:
+        if new_layout:
             for path, macro in ((arguments.before, before), (arguments.after, after)):
                 uses = {pin["statements"].get("USE", ("SIGNAL",))[0] for pin in macro["pins"].values()}
                 for use in ("POWER", "GROUND"):
@@ -276,7 +329,9 @@ def main():
         for keyword in OUTLINE:
             old = before["outline"].get(keyword)
             new = after["outline"].get(keyword)
-            if old != new:
+            if old != new and arguments.new_outline and keyword == "SIZE":
+                print(f"INFO {keyword} {changed(old, new)}")
+            elif old != new:
                 differ("outline", f"{keyword} {changed(old, new)}")
 
         # Pins
@@ -285,7 +340,7 @@ def main():
         for name in after["pins"].keys() - before["pins"].keys():
             differ(f"pin {name}", f"pin {name}: only in after")
         common = [name for name in before["pins"] if name in after["pins"]]
-        shapes = antenna = 0
+        shapes = antenna = moved_pins = 0
         for name in common:
             old = before["pins"][name]
             new = after["pins"][name]
@@ -295,6 +350,22 @@ def main():
                     differ(f"pin {name}", f"pin {name}: {keyword} {changed(*pair)}")
             if old["ports"] != new["ports"]:
                 differ(f"shapes of {name}", f"pin {name}: PORT count {old['ports']} before, {new['ports']} after")
+            if arguments.new_outline:
+                shapes += sum(old["shapes"].values())
+                if old["statements"].get("USE", ("SIGNAL",))[0] in ("POWER", "GROUND"):
+                    for key in sorted(supply_widths(old["shapes"]) ^ supply_widths(new["shapes"]), key=str):
+                        side = "before" if key in supply_widths(old["shapes"]) else "after"
+                        differ(f"shapes of {name}", f"pin {name}: stripe {show_footprint(key)} only in {side}")
+                    continue
+                old_sizes = Counter(footprint(figure) for figure in old["shapes"].elements())
+                new_sizes = Counter(footprint(figure) for figure in new["shapes"].elements())
+                for key in sorted(old_sizes - new_sizes, key=str):
+                    differ(f"shapes of {name}", f"pin {name}: {show_footprint(key)} only in before")
+                for key in sorted(new_sizes - old_sizes, key=str):
+                    differ(f"shapes of {name}", f"pin {name}: {show_footprint(key)} only in after")
+                if old["shapes"] != new["shapes"]:
+                    moved_pins += 1
+                continue
             for figure in sorted(old["shapes"] - new["shapes"], key=str):
                 differ(f"shapes of {name}", f"pin {name}: {show(figure)} only in before")
             for figure in sorted(new["shapes"] - old["shapes"], key=str):
@@ -320,8 +391,13 @@ def main():
         if len(moved) > SHOWN:
             print(f"INFO {len(moved) - SHOWN} more pins changed their order")
 
+        if arguments.new_outline:
+            signals = sum(1 for name in common
+                          if before["pins"][name]["statements"].get("USE", ("SIGNAL",))[0] not in ("POWER", "GROUND"))
+            print(f"INFO {moved_pins} of {signals} signal pins have new offsets")
+
         # Pin order along each edge
-        if arguments.new_layout:
+        if new_layout:
             old_edges = edge_order(before, arguments.before)
             new_edges = edge_order(after, arguments.after)
             for edge in ("west", "east", "south", "north", "inside"):
@@ -337,6 +413,16 @@ def main():
                 differ(f"pin order on the {edge} edge",
                        f"pin order on the {edge} edge: {len(old_order)} pins before, {len(new_order)} after, "
                        f"pin {position + 1} is {names[0]} before and {names[1]} after")
+
+        # Stream pins, west against east, in the new outline
+        if arguments.new_outline:
+            pairs, faults = stream_pairs(after, arguments.after, new_edges)
+            for fault in faults:
+                differ("stream pin pairs", f"stream pins after: {fault}")
+            streams = len(pairs) + len(faults)
+            if not streams:
+                differ("stream pin pairs", "stream pins after: no sin_ pin on the west edge")
+            print(f"INFO stream pins: {len(pairs)} of {streams} west pins meet their east partners")
 
         # Keep-out, in both abstracts
         layers = arguments.keepout_layers.split(",")
@@ -362,7 +448,7 @@ def main():
         print(f"FAIL lef_compare: {failure}")
         return 1
 
-    antenna_text = "not compared" if arguments.new_layout else f"{antenna} compared"
+    antenna_text = "not compared" if new_layout else f"{antenna} compared"
     print(f"lef_compare: pins {len(before['pins'])} before {len(after['pins'])} after, {len(common)} compared, "
           f"pin shapes {shapes} compared, antenna figures {antenna_text}, "
           f"OBS shapes {sum(before['obs'].values())} before {sum(after['obs'].values())} after "
@@ -373,6 +459,11 @@ def main():
         count = f"{len(differences)} difference" + ("s" if len(differences) > 1 else "")
         print(f"FAIL lef_compare: {count} in {', '.join(topics[:5])}{more}")
         return 1
+    if arguments.new_outline:
+        print(f"PASS lef_compare: {arguments.macro} in the outline {values_text(after['outline'].get('SIZE'))}, "
+              f"{len(common)} pins with their directions, uses, layers, widths and order along each edge match, "
+              f"{len(pairs)} stream pin pairs meet, antenna figures not compared, keep-out clear on {', '.join(layers)}")
+        return 0
     if arguments.new_layout:
         print(f"PASS lef_compare: {arguments.macro} outline, {len(common)} pins and their order along each edge "
               f"match, antenna figures not compared, keep-out clear on {', '.join(layers)}")
