@@ -545,3 +545,71 @@ Release 2.4). Its plan was set against the power breakdown of 2.3's sign-off run
      - The option is struck. Delay cells chosen for the target remain, and the hold
        repair takes delay cells alone.
      - own abutment checks on 2.4
+
+Release 3.0
+-----------
+
+Release 3.0 lays out 2.4's design in an outline of at most 1,300,000 um2 (nembus-aoa
+specification, section Release 3.0). Its plan was checked against the netlist's areas,
+the rows and sites of the kit and the edges' pin counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 32 25
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - U1
+     - The plan's example die (1,420 x 916 um) is 1,300,720 um2, over the goal.
+       Rounded up to sites and rows as 1.0's outline was, it becomes 1,419.84 x
+       918.54 um, 1,304,178 um2, and at that height the goal allows at most
+       1,415.04 um of width.
+     - serious
+     - The outline is rounded down: 240 rows and 2,944 sites give 1,420.80 x
+       914.76 um, 1,299,691 um2 (1.553:1). The specification derives it with its
+       neighbours and its margin of 309 um2. The floorplan script stops on a die
+       over the goal.
+     - sign-off's die-area goal; own floorplan check with 3.0's outline
+   * - U2
+     - The aspect range 1.5:1 to 1.65:1 conflicts with the floorplan check's 1.4 to
+       1.6, and the results gap was given as 79 um with 2.4's 80 um guard
+       included. Measured from the die edge it is 84 um, and the guard was the
+       script's own choice.
+     - moderate
+     - The range is 1.5:1 to 1.6:1. 3.0's north guard is the results pins' span
+       plus the bank's halo and 10 um clear of the keep-out (52.64 um).
+     - own floorplan check; the floorplan script's guards
+   * - U3
+     - 1.0 to 2.4 hold utilisation to 53% within one point, and at 1.30 mm2 the
+       design reads about 63%, so the utilisation and floorplan checks would fail
+       on their literal 53.
+     - serious
+     - 3.0's own target is 63% within one point. The checks read target and aspect
+       range from the release's settings, 1.0 to 2.4 keep 53%, and 2.4's placed
+       database fails 3.0's check.
+     - own utilisation and floorplan checks on 3.0, with 2.4's placed database as
+       the bad input
+   * - U4
+     - The routing estimate left out that the RAMs and keep-out do not shrink
+       (Metal2 to Metal4 lose about 18%). The south group at 0.48 um has about 191
+       planned vertical tracks for 160 nets, twice 2.4's share, and its test bus
+       registers need about twice the height. Pins under a RAM would break the
+       floorplan check's rule that the south RAMs touch the core edge.
+     - moderate
+     - The south group was probed at global route on the candidate outline before
+       it was frozen (Metal2 cut, test bus padding, split group, delay line moved
+       west). The delay line moved 20 um west, the rest was not kept, and the
+       fallback under a RAM was not needed.
+     - ``runs/g160c_outline.rst`` (global routes and maps of each trial); own
+       floorplan check
+   * - U5
+     - The figures behind the sizing stage were misattributed: +0.314 ns is 2.3's
+       views, 2.4's views were not timed before sizing, and sign-off's +0.348 ns is
+       its own worst path, not the one the views report.
+     - minor
+     - The figures are stated as measured. The cause of the views' lower figure is
+       found path by path in the flow's timing, the views' check and sign-off.
+     - ``runs/g160p_view_setup.rst``; 3.0's views against sign-off

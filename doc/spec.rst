@@ -1695,3 +1695,194 @@ and final stages are ``flow/g160_power/cts.tcl`` (with ``gate_feed.tcl`` and its
 ``flow/g160_power/settings.tcl`` after 2.3's settings. The sign-off configuration is
 ``signoff/nembus_aoa_g160_power.toml`` with the locked limits of its name, and the views
 are in ``build/g160_power/views``.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 2.4's design laid out in a smaller outline. Its RTL, its
+synthesized netlist, the clock gates, the spares and the function at the ports (1.1's,
+cycle for cycle) are 2.4's, and so are the ports, the pin sides, the keep-out, the
+layers, the timing limits, the power goal and every own bound. The die must come to at
+most 1,300,000 um2, at least 14.5% below 2.4's 1,521,200 um2. Four instances in a row
+then give the chip back about 0.9 mm2. The footprint is new, so a 3.0 instance abuts
+only 3.0 instances, and a chip row holds either 2.x or 3.0 instances. Releases 1.0 to
+2.4 keep their 53% outline, sources and checks, and rebuild as they were.
+
+The outline
+~~~~~~~~~~~
+
+At 2.4's global placement the standard cells, scan flops, spares and RAMs take about
+798,300 um2, 53.6% of its core less the keep-out. 3.0 keeps 2.4's insets (eight sites
+of 0.48 um at the west and east, one 3.78 um row at the north and south), so the die is
+the core plus 7.68 um in width and 7.56 um in height. The area goal binds after
+rounding, so the core is rounded down to whole rows and sites. For each core height the
+widest core under the goal is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core
+     - die (um)
+     - die area (um2)
+     - aspect
+     - south edge left beside the RAMs (um)
+   * - 237 rows, 2,981 sites
+     - 1,438.56 x 903.42
+     - 1,299,624
+     - 1.592:1
+     - 226.45
+   * - 239 rows, 2,956 sites
+     - 1,426.56 x 910.98
+     - 1,299,568
+     - 1.566:1
+     - 214.45
+   * - 240 rows, 2,944 sites
+     - 1,420.80 x 914.76
+     - 1,299,691
+     - 1.553:1
+     - 208.69
+   * - 241 rows, 2,932 sites
+     - 1,415.04 x 918.54
+     - 1,299,771
+     - 1.541:1
+     - 202.93
+   * - 244 rows, 2,896 sites
+     - 1,397.76 x 929.88
+     - 1,299,749
+     - 1.503:1
+     - 185.65
+
+One more site at 240 rows gives 1,300,130 um2, over the goal. Every row of height costs
+about 5.8 um of width, and the width is what the south edge needs (see The edges),
+while the north edge needs no more than 1,389.44 um of die. We take 240 rows and 2,944
+sites, as the review set it (row U1): the nearest to 3:2 that still leaves the south
+edge about 209 um beside its two RAMs, where 2.4's pin gaps took 260 um. The margin
+under the goal is 309 um2. The core is 1,413.12 x 907.20 um,
+1,281,980 um2, and 1,268,480 um2 without the 13,500 um2 of keep-out inside it. 2.4's
+netlist fills 62.9% of that at global placement, by the specification's definition
+(cells, scan flops, spares and RAMs over the core less the keep-out, after the chains
+are stitched). 3.0's own target is therefore 63% within one point, in place of the 53%
+that 1.0 to 2.4 keep, and the aspect range is 1.5:1 to 1.6:1. The own utilisation and
+floorplan checks read both from ``flow/g160_compact/settings.tcl`` (review row U3).
+
+The edges
+~~~~~~~~~
+
+The RAMs keep their edges and orientations, since each has its pins on one long edge
+and faces the logic between: the sums banks on the north edge unturned, the delay line
+and the coefficient memory on the south edge mirrored. The edges are then the binding
+budget.
+
+North edge, west to east: bank 0 (596.48 um) at the core's west edge, the 20 um gap,
+bank 1 up to 1,216.80 um, the results gap, and the 120 um keep-out from 1,300.80 um.
+The 35 results pins at 0.96 um span 32.64 um. They need the bank's 10 um halo and
+10 um clear of the keep-out, 52.64 um in all, and the floorplan script stops if the
+gap is narrower. At this die the gap is 84.00 um, so the pins sit in its middle with
+15.7 um to spare on each side. 2.4's fixed guard of 80 um is gone.
+
+South edge, west to east: a 40 um gap with the 18 scan pins (0.96 um, 16.32 um), the
+delay line (419.95 um) up to 463.79 um, the middle gap of 168.37 um, and the
+coefficient memory from 632.16 um to the core's east edge. In the middle gap the 160
+pins of the clock, reset, sum beam and test bus sit at 0.48 um, alternating Metal2 and
+Metal4 so that each layer keeps its pins 0.96 um apart as in 2.4. They span 76.32 um
+and end 40 um short of the coefficient memory, clear of 2.4's 30 um channel at its
+west end, which stays. At 2.4's pitch of 0.96 um the same pins would span 153 um and
+leave the test bus registers no room beside the channel. The delay line stands 20 um
+further west than in 2.4, to give the middle gap that room.
+
+West and east: the 131 stream pins at 0.84 um on Metal3, at matching offsets, centred
+at mid-height (457.38 um), 109.20 um long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - pins
+     - pitch (um)
+     - layers
+   * - ``sin_*`` and ``sout_*``
+     - west and east
+     - 131 each
+     - 0.84
+     - Metal3
+   * - ``clk``, ``rst_n``, ``sum_data``, ``mbist_*``
+     - south, middle gap
+     - 160
+     - 0.48
+     - Metal2 and Metal4 alternating
+   * - ``scan_*``, ``test_mode``
+     - south, west of the delay line
+     - 18
+     - 0.96
+     - Metal2 and Metal4 alternating
+   * - ``res_*``
+     - north, between bank 1 and the keep-out
+     - 35
+     - 0.96
+     - Metal2 and Metal4 alternating
+
+The south group at 0.48 um was the risk. The router plans with 35% of Metal2 and 85%
+of Metal4, so about 191 vertical tracks cross a 76 um group of 160 nets, twice 2.4's
+share, and the test bus registers at the pins need about twice 2.4's height. Before the
+outline was frozen the group was probed at global route on the candidate outline with
+four changes: a cut of the router's Metal2 over the group, padding around the test bus
+cells, the sum beam, clock and reset split off to the west of the delay line, and the
+delay line moved west. Every trial ended global routing with at most 22 tracks of
+overflow (2.4: 1) and its tightest area at 98 to 107% of what detailed routing can
+fill. The Metal2 cut only moved the overflow to Metal2 and the split added overflow,
+so neither was kept. Moving the delay line west by 20 um lowered the share of crowded
+bins in the middle gap from 36% to 24% and in the channel from 44% to 26%, and it was
+kept. The records and the maps are in ``runs/g160c_outline.rst``. The fallback, pins
+under a RAM with a channel of about 50 um between it and the die edge, was not needed,
+so every RAM still touches its core edge.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+Rows, halos and the coefficient channel follow 2.4: two rows above and below each RAM
+and 10 um at its sides stay free, and the gap between the banks has no rows. The middle
+band between the RAM halos is about 636 um high. The placement stage is 2.1's, with the
+same density of 0.62 and the spare step. No region is set: the placer puts the lanes in
+two rows about the stream corridor, the pilot loop above the delay line and the fit
+engine under bank 1, as in 2.4, and the data flow keeps its order. The RAMs and the
+keep-out do not shrink, so Metal2 to Metal4 lose about 18% of their resource, and the
+global router's use rises from 35% to about 39% on Metal2, the busiest layer.
+
+The power grid keeps its layers and pitches and is laid out by query on the new
+outline: TopMetal1 straps every 76.8 um over the die's 1,420.80 um, the Metal1 rails
+along the rows and Metal5 straps over the RAMs. Each cell stays within about 38 um of a
+feed, as before. The block's IR share stays at 0.5% of the supply (6 mV per rail). 2.4
+reads 2.41 mV, and its shorter straps and the same power put 3.0 at about the same
+figure.
+
+The flow and what stays
+~~~~~~~~~~~~~~~~~~~~~~~
+
+3.0 starts from 2.4's synthesized netlist (copied, not synthesized again) and repeats
+2.4's stages on the new floorplan: scan, grid, placement with the spares, the tree
+stage with its gated branches, bounds and RAM branches, hold repair to the stream
+target, routing, fill and the views. 2.4's sizing stage saved 0.04 mW for a setup margin
+of 0.18 ns, and the views' whole-path setup of 2.4 came out 0.29 ns under sign-off's
+(review row U5, record ``runs/g160p_view_setup.rst``), so 3.0 runs no sizing stage.
+
+Every bound of 2.4 holds on the 3.0 database and views: SIGNOFF PASS at 6.25 ns with the
+die-area goal; power at most 48.8 mW on the same workload; skew at most 0.45 ns at the
+slow corner, register spread at most 0.15 ns, RAM leads from 0.30 ns to their ceilings,
+insertion at most 2.7 ns; stream hold of two abutted 3.0 instances at least 0.36 ns at
+the fast corner, flat and on the models; models within 50 ps at every port; 131 of 131
+stream pin pairs; no spare pin without a Via1 site; the reset check's 2.3 mode;
+lockstep of the hand-off netlist, 12 of 12; equivalence with the spares stripped; and
+the floorplan check with 3.0's outline, utilisation, keep-out, pin sides, macro
+orientations and edges, chains and layers.
+
+How release 3.0 is built
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Make copies 2.4's synthesized netlist and design description into
+``build/g160_compact``. The floorplan stage is ``flow/g160_compact/floorplan.tcl``. The
+scan, grid, placement, tree, routing and final stages are 2.4's scripts, each started
+from a three-line script in ``flow/g160_compact/`` that reads
+``flow/g160_compact/settings.tcl`` after every settings file that 2.4's stage reads. The
+sign-off configuration is ``signoff/nembus_aoa_g160_compact.toml`` with the locked limits
+of its name and no ``[frozen]`` table, and the views are in ``build/g160_compact/views``.
