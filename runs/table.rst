@@ -239,3 +239,13 @@ RAMs without fill.
      - 0
      - 846,054 (2.4), 848,032 (2.3), 846,105 (2.1, 2.2), 836,256 (2.0), 836,090 (1.1),
        833,633 (1.0)
+   * - ``g160c-first``, release 3.0, the grade in a smaller outline
+     - GDS, own checks, whole sign-off (record row missing until the release run),
+       46.28 mW, die 1,299,691 um2
+     - 0 (worst +0.318, a RAM read)
+     - 0
+     - +0.066
+     - 9 tracks in the first global route after the tree, none left after the
+       incremental routes
+     - 0
+     - 847,620
