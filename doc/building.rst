@@ -11,30 +11,34 @@ resynthesis, the ECO stage on the routed 2.1 DEF, GDS and views), and then relea
 2.3 (patched copy, synthesis at 6.25 ns, every stage with 2.1's spare step, GDS,
 views and spare report), and then release 2.4 (2.3's copy with the new clock gates,
 synthesis at 6.25 ns, every stage with the tree built around the gates and a sizing
-stage after routing, GDS and views). ``make build-1.0`` to ``make build-2.4`` build
-one release each, as nembus-aoa releases describes.
+stage after routing, GDS and views), and then release 3.0 (2.4's synthesized netlist
+in the smaller outline, 3.0's floorplan and 2.4's later stages without the sizing
+stage, GDS and views). ``make build-1.0`` to ``make build-3.0`` build one release
+each, as nembus-aoa releases describes.
 
 Sign-off
 --------
 
 ``make signoff`` runs the own checks on each routed block and its views and then the
-whole sign-off of the seven releases, and ``make release`` applies the release bars to
-that build. ``make signoff-1.0`` to ``make signoff-2.4`` do the same for one release,
-with eight cores for its run. Release 2.0's own pass through placement, the spare
+whole sign-off of the eight releases, and ``make release`` applies the release bars to
+that build. ``make signoff-1.0`` to ``make signoff-3.0`` do the same for one release,
+with eight cores for its run. The own checks of 2.3 to 3.0 take the views and layouts
+of earlier releases as their bad inputs (2.1's and 2.2's views, 2.0's layout, 2.4's
+views for 3.0), so ``make signoff-2.3`` to ``make signoff-3.0`` want ``make`` first. Release 2.0's own pass through placement, the spare
 check's bad GDS and the mutant draws of 1.1 to 2.3 are left to ``make signoff``, not
 to CI.
 
 The sign-off runs start once every own check has passed, and they go three at a time
 with five cores each (``-j 5``). A run takes every core of the machine unless it is
 told otherwise, and up to about 10 GB, so three runs of five cores fill the 15 cores
-and stay well inside the 47 GB. Release 2.4 starts first, so that its verdict comes
+and stay well inside the 47 GB. Release 3.0 starts first, so that its verdict comes
 early, and each of the others starts as soon as a run ends. Each run writes its log
 to ``build/signoff/logs`` (``nembus_aoa_g160_power.log``, for example) and prints the
 last lines of it when it ends. The target fails once all runs have ended if any run
 failed or left no exit status, and it names those configurations.
-After the runs, ``make power-breakdowns`` sums the power of 2.3's and 2.4's runs by
-kind, unit, tree level and register group (``build/g160_respin/power``,
-``build/g160_power/power``) and sees the script fail on its bad inputs, which read
+After the runs, ``make power-breakdowns`` sums the power of 2.3's, 2.4's and 3.0's runs
+by kind, unit, tree level and register group (``build/g160_respin/power``,
+``build/g160_power/power``, ``build/g160_compact/power``) and sees the script fail on its bad inputs, which read
 those runs too. ``make signoff-runs`` starts the same runs on what is already built. ``make release``
 runs the release bars in the same way, with logs named ``release_NAME.log`` and
 reports in ``build/signoff/release_NAME``.
@@ -212,6 +216,9 @@ stops with "VIEWS is build/g160/views but VIEWS_DB is not given", and
    * - 2.4
      - ``make views-g160p``
      - ``build/g160_power/views``
+   * - 3.0
+     - ``make views-g160c``
+     - ``build/g160_compact/views``
 
 Repository
 ----------
@@ -225,15 +232,17 @@ Repository
 ``flow/``               floorplan, scan, power grid, placement, clock tree, routing,
                         final and GDS stages, views, the ECO stage of release 1.1, the
                         stages of release 2.0 in ``flow/g160/``, the spare step of
-                        release 2.1 in ``flow/g160_spares/`` and the metal-only ECO of
-                        release 2.2 in ``flow/g160_eco2/``
+                        release 2.1 in ``flow/g160_spares/``, the metal-only ECO of
+                        release 2.2 in ``flow/g160_eco2/``, and the stages of 2.3, 2.4
+                        and 3.0 in ``flow/g160_respin/``, ``flow/g160_power/`` and
+                        ``flow/g160_compact/``
 ``scripts/``            the project's own checks
 ``tests/``              the own checks' benches and bad inputs, and planted faults
 ``eco/eco1/``           the RTL and bench patches of release 1.1
 ``eco/eco2/``           the RTL patch of release 2.2
 ``grade/g160/``         the patch of release 2.0 (its design description's period and
                         constraints)
-``signoff/``            the sign-off configurations of the five releases and their
+``signoff/``            the sign-off configurations of the eight releases and their
                         locked limits
 ``doc/``                specification, interface, integration notes, design review,
                         verification plan, releases, and these notes

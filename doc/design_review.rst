@@ -612,4 +612,5 @@ the rows and sites of the kit and the edges' pin counts.
      - minor
      - The figures are stated as measured. The cause of the views' lower figure is
        found path by path in the flow's timing, the views' check and sign-off.
-     - ``runs/g160p_view_setup.rst``; 3.0's views against sign-off
+     - ``runs/g160p_view_setup.rst``; 3.0's views against sign-off in
+       ``runs/g160c_first.rst`` (+0.315 ns against +0.318 ns)

@@ -1012,3 +1012,164 @@ most 35.101 ns after a rising ``clk`` edge, and at the fast corner between 0.146
 38.001 ns (``check-scan-enable`` on the 2.4 views). A switch at the clock edge itself,
 which 2.3 took at the slow corner, no longer meets the window. A switch at the falling
 edge, 20 ns in, meets both.
+
+Release 3.0, the grade in a smaller outline
+-------------------------------------------
+
+Release 3.0 is release 2.4's netlist laid out in a smaller outline, with 2.4's ports,
+pin sides, pin order, layers, keep-out, spare groups and clock gates, and the function
+of 1.1 at the ports, cycle for cycle. Its die is 1,420.80 x 914.76 um (1,299,691 um2,
+1.553:1) against 1,507.20 x 1,009.26 um for 1.0 to 2.4, 14.6% smaller, and it is
+placed at 62.94% utilisation (``check-utilisation`` on 3.0). A row of four instances
+is 5,683.20 um long instead of 6,028.80 um. ``make views-g160c`` builds its views into
+``build/g160_compact/views`` under the same file names. A chip that has made 2.4
+remakes every mask for 3.0. The figures of this section come from the own checks and
+the sign-off of run release-3.0's clean build.
+
+Its LEF has 2.4's macro name, class, pins, directions, uses, layers and widths and
+the same pin order along each edge. Only the size and the pin offsets change
+(``check-lef-compare-g160c`` against the 2.4 LEF). The offsets below are pin centres,
+measured from the die's south-west corner along the pin's edge, as in the routed DEF.
+Signal pins are 0.2 um wide and 0.8 um deep on every edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - first
+     - last
+     - pitch
+     - layers
+   * - west
+     - ``sin_data[0]`` to ``[127]``, ``sin_valid``, ``sin_dwell``, ``sin_pkt``
+     - 403.20 um
+     - 512.40 um
+     - 0.84 um
+     - Metal3
+   * - east
+     - ``sout_data[0]`` to ``[127]``, ``sout_valid``, ``sout_dwell``, ``sout_pkt``
+     - 403.20 um
+     - 512.40 um
+     - 0.84 um
+     - Metal3
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``
+     - 15.36 um
+     - 31.68 um
+     - 0.96 um
+     - Metal2 and Metal4 in turn, Metal2 first
+   * - south
+     - ``sum_data[0]`` to ``[15]``, ``rst_n``, ``clk``, ``mbist_en``, ``mbist_sel``,
+       ``mbist_addr``, ``mbist_we``, ``mbist_re``, ``mbist_wdata``, ``mbist_rdata``
+     - 516.00 um
+     - 592.32 um
+     - 0.48 um
+     - Metal2 and Metal4 in turn, Metal2 first
+   * - north
+     - ``res_data[0]`` to ``[31]``, ``res_valid``, ``res_first``, ``res_ready``
+     - 1,242.24 um
+     - 1,274.88 um
+     - 0.96 um
+     - Metal2 and Metal4 in turn, Metal2 first
+
+The south group of 160 pins sits at half of 2.4's pitch, so that it fits between the
+delay line and the coefficient memory. Pins on one layer are still 0.96 um apart. In
+that group ``sum_data`` takes 516.00 to 523.20 um, ``rst_n`` 523.68 um, ``clk``
+524.16 um (Metal4), the memory test controls 524.64 to 530.88 um, ``mbist_wdata``
+531.36 to 561.60 um and ``mbist_rdata`` 562.08 to 592.32 um.
+
+The stream pins are centred near the die's mid-height and sit 47.04 um lower than in
+2.x (450.24 to 559.44 um there). A 3.0 instance therefore abuts only 3.0 instances,
+and a chip row holds either four 2.x instances or four 3.0 instances. All 131 west
+pins meet their east partners in offset, layer and width (``check-stream-pins`` on the
+3.0 database and LEF).
+
+Its clock tree reaches every flop and memory clock pin from the ``clk`` pin in these
+delays (``check-clock-tree`` on 3.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest sink
+     - latest sink
+     - skew
+   * - slow
+     - 0.962 ns
+     - 1.390 ns
+     - 0.429 ns
+   * - fast
+     - 0.385 ns
+     - 0.577 ns
+     - 0.192 ns
+
+The register clock pins lie within 0.148 ns of each other at the slow corner and
+0.066 ns at the fast one. The RAM clock pins lead their read registers by 0.363 ns
+(coefficient memory), 0.320 ns (delay line), 0.308 ns (sums bank 0) and 0.318 ns (sums
+bank 1) at the slow corner, each between 0.30 ns and the ceiling that the skew bound
+leaves it (0.342 ns for the delay line, 0.332 ns for bank 0), as 2.3 and 2.4 hold
+(``g160c-ram-clock`` and ``check-clock-tree-g160r`` on 3.0). The earliest sink is the
+delay line's clock pin. The hand-off SDCs take the reference arrival as 1.33 ns at the slow
+corner and 0.54 ns at the fast one.
+
+Two abutted 3.0 instances give these worst stream slacks (``check-abutment-flat`` and
+``check-abutment`` on 3.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, flat
+     - hold, flat
+     - setup, models
+     - hold, models
+   * - slow
+     - 3.484 ns
+     - 1.345 ns
+     - 3.468 ns
+     - 1.361 ns
+   * - fast
+     - 5.035 ns
+     - 0.490 ns
+     - 5.029 ns
+     - 0.495 ns
+
+With the 60 ps kept for the chip's extraction and clock slew, two 3.0 neighbours
+tolerate up to 0.43 ns of skew between their ``clk`` pins in either direction, and
+the own abutment checks of 3.0 fail below 0.36 ns. The models agree with the routed
+block within 2.1 ps at every port in every mode and corner (``check-views`` on 3.0).
+
+At 3.0's ``scan_en`` pin the switch must come at least 0.497 ns (slow corner) and at
+most 34.904 ns after a rising ``clk`` edge, and at the fast corner between 0.268 and
+37.964 ns (``check-scan-enable`` on the 3.0 views). A switch at the falling edge, 20 ns
+in, meets both. The scan chains hold 503 or 504 flops, as in 2.4.
+
+On the bench's workload at 6.25 ns and the typical corner, 3.0 takes 46.28 mW against
+2.4's 46.67 mW, in run release-3.0's sign-off of ``signoff/nembus_aoa_g160_compact.toml``
+(2.4: run release-2.4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - 2.4 (mW)
+     - 3.0 (mW)
+   * - registers
+     - 22.77
+     - 22.87
+   * - combinational logic, hold cells among it
+     - 11.30
+     - 11.26
+   * - clock tree
+     - 7.28
+     - 6.83
+   * - RAMs
+     - 5.32
+     - 5.32
+   * - total
+     - 46.67
+     - 46.28
+
+At reset, the delay line's read port behaves as in 2.3 and 2.4 (``check-reset-lead-g160r``
+on 3.0). Nothing changes at the ports.

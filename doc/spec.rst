@@ -1865,6 +1865,11 @@ stage with its gated branches, bounds and RAM branches, hold repair to the strea
 target, routing, fill and the views. 2.4's sizing stage saved 0.04 mW for a setup margin
 of 0.18 ns, and the views' whole-path setup of 2.4 came out 0.29 ns under sign-off's
 (review row U5, record ``runs/g160p_view_setup.rst``), so 3.0 runs no sizing stage.
+One setting differs in the routing stage: each RAM's clock branch is chosen again on
+the global routes and aimed with the drop from global to detailed routes that this
+RAM showed on 3.0's first layout (0.02 ns for the delay line and the coefficient
+memory at the south edge, none for bank 0, -0.01 ns for bank 1), where 2.4's single
+drop of -0.02 ns left the two south RAMs' leads under 0.30 ns (run ``g160c-first``).
 
 Every bound of 2.4 holds on the 3.0 database and views: SIGNOFF PASS at 6.25 ns with the
 die-area goal; power at most 48.8 mW on the same workload; skew at most 0.45 ns at the
@@ -1883,6 +1888,8 @@ Make copies 2.4's synthesized netlist and design description into
 ``build/g160_compact``. The floorplan stage is ``flow/g160_compact/floorplan.tcl``. The
 scan, grid, placement, tree, routing and final stages are 2.4's scripts, each started
 from a three-line script in ``flow/g160_compact/`` that reads
-``flow/g160_compact/settings.tcl`` after every settings file that 2.4's stage reads. The
+``flow/g160_compact/settings.tcl`` after every settings file that 2.4's stage reads, and
+``flow/g160_compact/ram_branch.tcl`` after 2.4's RAM branch step, whose procedure for
+the global routes it replaces with one that takes each RAM's drop. The
 sign-off configuration is ``signoff/nembus_aoa_g160_compact.toml`` with the locked limits
 of its name and no ``[frozen]`` table, and the views are in ``build/g160_compact/views``.
