@@ -41,6 +41,20 @@ nembus_aoa_g160,setup_slack_ns,0.366296
 nembus_aoa_g160,synth_cells,29511
 nembus_aoa_g160,timed_endpoints,28753
 nembus_aoa_g160,wire_length_um,1.86633e+06
+nembus_aoa_g160_compact,bench_scan_cycles,16384
+nembus_aoa_g160_compact,cell_area_um2,555219
+nembus_aoa_g160_compact,core_area_um2,1.28198e+06
+nembus_aoa_g160_compact,die_area_um2,1.29969e+06
+nembus_aoa_g160_compact,excepted_endpoints,4190
+nembus_aoa_g160_compact,exceptions,12
+nembus_aoa_g160_compact,hold_slack_ns,0.065868
+nembus_aoa_g160_compact,max_delays_ns,24
+nembus_aoa_g160_compact,period_ns,6.25
+nembus_aoa_g160_compact,power_mw,46.2807
+nembus_aoa_g160_compact,setup_slack_ns,0.317685
+nembus_aoa_g160_compact,synth_cells,29427
+nembus_aoa_g160_compact,timed_endpoints,28852
+nembus_aoa_g160_compact,wire_length_um,1.85034e+06
 nembus_aoa_g160_eco2,bench_scan_cycles,16384
 nembus_aoa_g160_eco2,cell_area_um2,553704
 nembus_aoa_g160_eco2,core_area_um2,1.50207e+06
