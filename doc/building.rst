@@ -55,7 +55,10 @@ the command, so a stand-in can try the schedule without a real run
 A configuration took 17 to 30 minutes at eight cores alone. In run ``release-2.4`` the
 builds and own checks of the seven releases took 1 h 52 min, the seven sign-off runs
 three at a time 60 minutes, and the release bars 33 minutes, on the machine's 15 cores
-and 47 GB.
+and 47 GB. In run ``release-3.0`` one ``make signoff`` took 5 h 43 min: the builds and
+own checks of the eight releases 3 h 45 min, the first 1.5 h of it beside other builds
+and checks on the machine, and the eight sign-off runs 1 h 57 min, beside a CI run at
+the lowest priority.
 
 CI
 --
@@ -116,36 +119,49 @@ at four cores took 2.1 minutes instead of 6.3, but CI took just as long, because
 
 Each lane keeps its log in ``build/ci`` and prints a line for each step with its time.
 CI fails when a lane fails, once every lane has ended, and prints the end of that
-lane's log. The last line counts the steps, for example ``ci: 39 passed, 0 failed``.
+lane's log. The last line counts the steps, for example ``ci: 46 passed, 0 failed``.
 
-CI passed on a clean clone of commit afdc6c9 with an empty ``HOME`` in 7.4 minutes
-(445 s), on the machine's 15 cores. A clean build's ``make signoff`` started beside it
-in its last minute.
+CI passed on clean clones with an empty ``HOME``, both times on a loaded machine, so
+the times are long: on commit 5cc5cf4 in 15.0 minutes beside the clean build of run
+``release-3.0``, and on commit 00044d0 in 42.2 minutes at the lowest priority beside
+that build's three sign-off runs. On an idle machine 2.4's five lanes took 6.0 to 7.4
+minutes (run ``release-2.4``).
 
 .. list-table::
    :header-rows: 1
 
    * - lane
      - steps
-     - minutes
+     - minutes, beside the own checks (5cc5cf4)
+     - minutes, beside the sign-off runs (00044d0)
    * - ``mutants``
      - 1
-     - 7.4
+     - 13.8
+     - 40.2
    * - ``layouts``
      - 15
-     - 6.9
+     - 14.7
+     - 41.7
    * - ``g160r``
      - 5
-     - 1.4
+     - 3.3
+     - 10.2
    * - ``g160p``
+     - 7
+     - 4.0
+     - 10.9
+   * - ``g160c``
      - 5
-     - 1.9
+     - 3.4
+     - 10.2
    * - ``function``
      - 13
-     - 1.2
+     - 2.4
+     - 9.5
    * - ``make ci``
-     - 39
-     - 7.4
+     - 46
+     - 15.0
+     - 42.2
 
 Other targets
 -------------

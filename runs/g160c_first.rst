@@ -231,6 +231,9 @@ working build's file for file (run record ``release_3_0``), and from its sign-of
 
 The 2.4 powers by kind, unit and tree level are those of ``runs/g160p_power_breakdown.txt``
 (run ``release-2.4``), and 3.0's of its own breakdown (``make power-breakdown-g160c``).
+The script splits cells without a unit in their name among units in Python's hash
+order, so each unit figure moves by up to about 0.15 mW between runs of the script
+(lanes 22.66 to 22.81 mW on the same 3.0 run); kinds, levels and totals stay.
 3.0 spends 0.45 mW less on the clock tree, with 22 fewer clock cells and more of them
 at the last level (350 against 65); the tree stage and its settings are 2.4's, so the
 difference comes from the new placement. Why the builder split the leaves that way
