@@ -28,8 +28,12 @@ is that base with its power recovered: 13 clock gates written in the RTL
 (``grade/g160_power/``), a tree stage that balances the gated branches within a
 skew bound of 0.1 ns, hold repair with delay cells alone, and a sizing stage after
 routing (``flow/g160_power/``), for 46.67 mW on the bench's workload against 2.3's
-54.24 mW. Earlier releases' scripts, constraints and databases are unchanged and
-rebuild byte-identical.
+54.24 mW. Release 3.0 is 2.4's design, its synthesized netlist unchanged, laid out in
+a smaller outline: 1,420.80 x 914.76 um (1,299,691 um2, 14.6% less than 1.0 to 2.4) at
+63% utilisation, with 2.4's ports, pin sides and order, keep-out, layers and every
+bound, the south pins at half the pitch, and no sizing stage
+(``flow/g160_compact/``). A 3.0 instance abuts 3.0 instances only. Earlier releases'
+scripts, constraints and databases are unchanged and rebuild byte-identical.
 
 Releases 1.0 to 2.2 are signed off. From a clean checkout, ``make signoff`` builds
 release 1.0, the ECO of 1.1, the grade, the grade with spares and the metal-only ECO
@@ -44,7 +48,11 @@ for the seven configurations with ``--record``, three at a time, and the release
 for all seven with nothing open. That build's ``make signoff`` ran at 8c921e1 and
 stopped at its last own check, the power breakdown's bad input, which needs a sign-off
 run; a5b70d2 moved the breakdowns after the runs, and the runs, the breakdowns and
-the bars then ran from it on the same build.
+the bars then ran from it on the same build. Release 3.0 is signed off with all eight
+on one clean build of 5cc5cf4 (run ``release-3.0``): one ``make signoff`` with
+``--record``, run to its end, gave every own check, ``SIGNOFF PASS`` for the eight
+configurations and the breakdowns, and ``make release`` the release bars for all eight
+with nothing open.
 
 Releases by commit
 ------------------
@@ -95,6 +103,12 @@ its ``make signoff`` ran.
      - ``signoff/nembus_aoa_g160_power.toml``
      - ``make views-g160p``, in ``build/g160_power/views``
      - ``release-2.4``, with 2.3's power breakdown and the record ``g160p-first``
+   * - 3.0, the grade in a smaller outline
+     - 5cc5cf4
+     - ``signoff/nembus_aoa_g160_compact.toml``
+     - ``make views-g160c``, in ``build/g160_compact/views``
+     - ``release-3.0``, with the records ``g160c-outline``, ``g160p-view-setup`` and
+       ``g160c-first``
 
 Release 1.0 is also tagged ``v1.0``, and its RTL was frozen at commit 9518264 (tag
 ``rtl-freeze``) with the outline fixed at a die of 1,507.20 x 1,009.26 um, which the
@@ -104,17 +118,26 @@ multiplexer, for the equivalence check's glitch guard (run ``glitch_guard``). Th
 level stops at elaboration for a lane count other than 4 or 8, which used to build
 with receivers left undriven, and the eight-lane netlist stayed the same (run
 ``lanes_4``). ``make build-1.0``, ``build-1.1``, ``build-2.0``, ``build-2.1``,
-``build-2.2``, ``build-2.3`` and ``build-2.4`` build each release (1.1 on 1.0's
-database, 2.2 on 2.1's), and ``make signoff-1.0`` to ``signoff-2.4`` run each
-release's own checks and sign-off alone.
+``build-2.2``, ``build-2.3``, ``build-2.4`` and ``build-3.0`` build each release (1.1
+on 1.0's database, 2.2 on 2.1's, 3.0 from 2.4's netlist), and ``make signoff-1.0`` to
+``signoff-3.0`` run each release's own checks and sign-off alone.
 
 Pictures
 --------
 
 ``make picture-g160s`` draws the routed block of release 2.1 and its spare groups,
 ``make picture-g160e2`` the routed block of release 2.2 and its changed nets, and
-``make picture-g160r`` the routed block of release 2.3, and ``make picture-g160p``
-that of release 2.4, which the README shows.
+``make picture-g160r`` the routed block of release 2.3, ``make picture-g160p``
+that of release 2.4, and ``make picture-g160c`` the floorplan of release 3.0 with its
+pin groups and the routed 3.0 block, which the README shows.
+
+.. image:: layout_g160_power.png
+   :width: 480
+   :alt: the routed block of release 2.4
+
+.. image:: floorplan_g160_compact.png
+   :width: 480
+   :alt: the floorplan of release 3.0 with its RAMs, keep-out and pin groups
 
 .. image:: layout_g160_respin.png
    :width: 480
@@ -143,11 +166,12 @@ from the ``release-2.0`` run at commit a5223e4, the 2.1 figures from the
 ``release-2.1`` run at commit cf51289, and the 2.2 figures from the ``release-2.2`` run
 at commit 7e4f679 (each run's ``make signoff`` and release bars), unless the row names
 another run. Release 1.0's figures are in run ``release-1.0``, and they equal 1.1's
-wherever the ECO did not change them. Release 2.3's figures are in the README's table and
-in run ``g160r-first``, with a table of 2.1 against 2.3; the clean build of run
-``release-2.3`` equals that run's file for file. Release 2.4's figures are in the
-README's table and in run ``g160p-first``, with a table of 2.3 against 2.4. Runs are
-recorded in ``runs/``.
+wherever the ECO did not change them. Release 2.3's figures are in the second table
+below and in run ``g160r-first``, with a table of 2.1 against 2.3; the clean build of
+run ``release-2.3`` equals that run's file for file. Release 2.4's figures are in the
+README's table and in run ``g160p-first``, with a table of 2.3 against 2.4, and release
+3.0's in the README's table and in run ``g160c-first``, with a table of 2.4 against 3.0.
+Runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +375,157 @@ recorded in ``runs/``.
 The block is one flat level. Flat timing across the chip's row is covered by the flat
 abutment check, two routed instances with their parasitics.
 
+Up to release 2.4 the README's table also gave these figures of releases 2.2 and 2.3,
+the 2.2 figures from run ``release-2.2`` and the 2.3 figures from run ``g160r-first``,
+whose build the clean build of run ``release-2.3`` equals file for file, unless the row
+names another run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 22 22 16
+
+   * - target
+     - specification
+     - 2.2
+     - 2.3
+     - measured by
+   * - setup at the slow corner with 5% OCV
+     - 7.518 ns (1.x), 6.25 ns (2.x), slack >= 0
+     - +0.408 ns, on a RAM read
+     - +0.365 ns, on a RAM read
+     - sign-off
+   * - hold, slow and fast corners, every mode
+     - slack >= 0
+     - +0.166 ns slow, +0.070 ns fast
+     - +0.260 ns slow, +0.083 ns fast
+     - sign-off
+   * - clock insertion delay
+     - at most 2.7 ns
+     - 1.341 ns slow, 0.540 ns fast
+     - 1.220 ns slow, 0.514 ns fast
+     - own clock-tree check
+   * - clock skew
+     - at most 0.6 ns
+     - 0.532 ns slow, 0.206 ns fast
+     - 0.442 ns slow (2.3's bound 0.45 ns), 0.194 ns fast
+     - own clock-tree check
+   * - scan time
+     - at most 16,384 cycles
+     - 16,384 cycles (102.4 us)
+     - 16,384 cycles
+     - bench workload run
+   * - utilisation at global placement
+     - 53%, within one point
+     - 53.58%, with the spares
+     - 53.61%, with the spares
+     - own utilisation check
+   * - outline
+     - near 3:2, long east-west
+     - that of 1.0
+     - that of 1.0
+     - sign-off goal and frozen check
+   * - cells, synthesized / placed
+     - about 32,000
+     - 29,595 / 34,943 with 576 spares
+     - 29,536 / 35,285 with 576 spares
+     - sign-off
+   * - DRC, LVS, routing, antennas
+     - clean
+     - clean
+     - clean
+     - sign-off
+   * - static IR drop per rail
+     - at most 3%, 0.5% for the block
+     - 0.15% (1.75 mV) at 54.0 mW
+     - 0.16% (1.98 mV) at 54.2 mW
+     - sign-off
+   * - east pins against west pins
+     - offset, layer and width equal
+     - 131 of 131 pairs
+     - 131 of 131 pairs
+     - own stream-pin check
+   * - Liberty models against the routed block
+     - within 50 ps at every port
+     - worst 2.3 ps
+     - worst 2.1 ps
+     - own views check
+   * - two abutted instances, stream hold slack at the fast corner
+     - setup and hold met at both corners
+     - 0.321 ns, above 0.30 ns of neighbour skew
+     - 0.458 ns flat, 0.465 ns on the models, above 2.3's 0.36 ns
+     - own abutment checks, on the models and flat
+   * - cycle behaviour at the ports
+     - 2.x equal to 1.1 in every cycle
+     - 12 of 12 bench runs equal on the hand-off netlist
+     - 12 of 12, RTL and hand-off netlist
+     - own lockstep check
+   * - delay line's read port at reset
+     - no same-row access
+     - off from the reset's assertion, 1,024 bench runs pass
+     - off from the reset's assertion and the address still until the next edge,
+       1,024 bench runs pass
+     - own reset check, seed sweep
+   * - register clock pins' spread (2.3)
+     - at most 0.15 ns at the slow corner
+     - 0.213 ns
+     - 0.130 ns
+     - own clock-tree check
+   * - RAM clock pins ahead of their read registers (2.3)
+     - at least 0.30 ns, at most what the skew bound leaves
+     - 0.324 to 0.403 ns
+     - 0.349 to 0.370 ns, ceilings 0.378 to 0.395 ns
+     - own clock-tree check
+   * - spare pins without a Via1 site (2.3)
+     - none
+     - 30 of 1,476
+     - 0 of 1,476
+     - spare report
+   * - power on the bench's workload at the typical corner (2.4)
+     - at most 48.8 mW
+     - 54.0 mW
+     - 54.24 mW
+     - sign-off
+
 Open items
 ----------
+
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 meets the die-area goal (1,299,691 um2, 309 um2 under 1,300,000 um2) at
+62.94% utilisation with every bound of 2.4 held, 46.28 mW against 2.4's 46.67 mW and
+a static IR drop of 1.59 mV. It closes 2.4's item on the views' setup: the check times
+the cells with sign-off's Liberty, and with no sizing stage 3.0's views read +0.315 ns
+against sign-off's +0.318 ns. What stays open for 3.0:
+
+* The tree bounds hold with little room: the register clock pins' spread is 0.148 ns
+  against 0.15 ns (2.4: 0.110 ns), and the delay line's and bank 0's clock leads are
+  21 and 24 ps under their ceilings (2.4: 51 ps). Each RAM's branch is aimed on the
+  global routes with a drop measured on 3.0's first layout, where 2.4's one drop left
+  two leads under the 0.30 ns floor; each branch then found a new tap, so the drops
+  are one layout's measure (run ``g160c-first``).
+* The fast-corner hold is +0.066 ns, from ``u_dwell_sums.acc_addr[5]`` into bank 1,
+  against 2.4's +0.109 ns, with 28 more hold cells; neither cause was looked into.
+* The gated registers come 0.104 to 0.140 ns later than 2.3's latest register on its
+  built tree, as in 2.4 (0.080 to 0.129 ns).
+* The views keep the router's extraction with the wire estimate's cut resistances,
+  which read the long logic paths about 0.09 ns slower than sign-off, and the flow,
+  synthesis and views use the kit's cell Liberty 0.1.4 where sign-off uses 0.1.3 (run
+  ``g160p-view-setup``). On 3.0 the worst paths are RAM reads in both timings.
+* The view-setup check's failure for a missing cell Liberty has no bad input.
+* The own checks of 3.0 read 2.0's layout and 2.1's, 2.2's and 2.4's views as bad
+  inputs, so ``make signoff-3.0`` wants ``make`` first.
+* The 3.0 stream pins sit 47.04 um lower than 2.x's, so a chip row holds 2.x or 3.0
+  instances, never both, and the south group at 0.48 um asks the chip's wires to reach
+  Metal2 and Metal4 pins 0.48 um apart (nembus-aoa integration notes, section Release
+  3.0).
+* No fallback floorplan with pins under a RAM was built, since the frozen outline
+  routed (run ``g160c-outline``).
+* The power breakdown splits cells without a unit in their name (buffers the repair
+  added, for example) among units in Python's hash order, so the unit figures of one
+  sign-off run move by up to about 0.15 mW between runs of the script; the kinds, the
+  tree levels and the total do not. The unit tables of 2.3, 2.4 and 3.0 carry that
+  spread.
 
 Release 2.4
 ~~~~~~~~~~~
