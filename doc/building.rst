@@ -58,7 +58,7 @@ three at a time 60 minutes, and the release bars 33 minutes, on the machine's 15
 and 47 GB. In run ``release-3.0`` one ``make signoff`` took 5 h 43 min: the builds and
 own checks of the eight releases 3 h 45 min, the first 1.5 h of it beside other builds
 and checks on the machine, and the eight sign-off runs 1 h 57 min, beside a CI run at
-the lowest priority.
+the lowest priority. Its release bars took 67 minutes.
 
 CI
 --

@@ -249,3 +249,15 @@ RAMs without fill.
        incremental routes
      - 0
      - 847,620
+   * - ``release-3.0``, clean clone of 5cc5cf4
+     - release, SIGNOFF PASS for the eight configurations, nothing open
+     - 0 (worst +0.318 in 3.0, +0.348 in 2.4, +0.365 in 2.3, +0.408 in 2.1 and 2.2,
+       +0.366 in 2.0 at 6.25 ns, +0.717 in 1.1, +1.305 in 1.0)
+     - 0
+     - +0.066 (3.0), +0.109 (2.4), +0.083 (2.3), +0.070 (2.1, 2.2), +0.065 (2.0), +0.067
+       (1.0, 1.1)
+     - none left in 3.0's and 2.3's routes, 1 track in 2.4's final congestion report;
+       none in 2.2's ECO route
+     - 0
+     - 847,620 (3.0), 846,054 (2.4), 848,032 (2.3), 846,105 (2.1, 2.2), 836,256 (2.0),
+       836,090 (1.1), 833,633 (1.0)
