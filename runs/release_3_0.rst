@@ -25,7 +25,7 @@ first 1.5 h of it beside other builds and checks on the machine, and the sign-of
 The ``--record`` runs wrote the 14 rows of ``nembus_aoa_g160_compact`` and rewrote the
 others as they were (committed as the recorded figures of release 3.0). ``make release`` then applied the
 release bars to the same build, eight runs three at a time with five cores each, in
-66 minutes, with the record compared in each and nothing open or pending:
+67 minutes, with the record compared in each and nothing open or pending:
 
 ::
 
