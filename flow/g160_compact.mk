@@ -36,6 +36,7 @@ $(G160C_PD)/floorplan.inputs: $(G160C)/synth/nembus_aoa.v $(G160C_SETTINGS) flow
 	$(inputs)
 $(G160C_PD)/1_floorplan.odb: $(G160C_PD)/floorplan.inputs
 	$(call g160c_stage,flow/g160_compact/floorplan.tcl,floorplan)
+$(G160C_PD)/1_floorplan.def: $(G160C_PD)/1_floorplan.odb ;
 
 # Scan, grid and placement: 2.4's stages with 3.0's settings
 $(G160C_PD)/scan.inputs: $(G160C_PD)/1_floorplan.odb $(G160C_SETTINGS) flow/scan.tcl flow/g160/scan.tcl \
