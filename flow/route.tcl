@@ -40,10 +40,13 @@ estimate_parasitics -global_routing
 report_stage_timing grt $build/reports
 report_ram_inputs grt $build/reports
 
-# Detailed routing starts only from global routes that meet setup and hold.
+# Detailed routing starts only from global routes that meet hold, and setup
+# down to a release's floor (none unless set).
+set setup_floor [expr {[info exists route_setup_floor_ns] ? $route_setup_floor_ns : 0.0}]
 foreach corner {slow fast} {
     foreach side {max min} {
-        if {[worst_slack -$side -corner $corner] < 0.0} {
+        set floor [expr {$side eq "max" ? $setup_floor : 0.0}]
+        if {[worst_slack -$side -corner $corner] < $floor} {
             error "route: $side slack at the $corner corner is [worst_slack -$side -corner $corner] ns on global routes"
         }
     }
