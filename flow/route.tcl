@@ -40,13 +40,10 @@ estimate_parasitics -global_routing
 report_stage_timing grt $build/reports
 report_ram_inputs grt $build/reports
 
-# Detailed routing starts only from global routes that meet hold, and setup
-# down to a release's floor (none unless set).
-set setup_floor [expr {[info exists route_setup_floor_ns] ? $route_setup_floor_ns : 0.0}]
+# Detailed routing starts only from global routes that meet setup and hold.
 foreach corner {slow fast} {
     foreach side {max min} {
-        set floor [expr {$side eq "max" ? $setup_floor : 0.0}]
-        if {[worst_slack -$side -corner $corner] < $floor} {
+        if {[worst_slack -$side -corner $corner] < 0.0} {
             error "route: $side slack at the $corner corner is [worst_slack -$side -corner $corner] ns on global routes"
         }
     }
