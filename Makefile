@@ -337,7 +337,7 @@ check-abutment-flat-negative: $(VIEWS)/nembus_aoa.v $(VIEWS)/nembus_aoa_fast.spe
 # Release 1.0 alone, the first ECO on its database, the 160 MHz grade, the
 # grade with spare cells, the metal-only ECO on it, the grade's next base, and
 # its power recovery
-.PHONY: all build-1.0 build-1.1 build-2.0 build-2.1 build-2.2 build-2.3 build-2.4 build-3.0 signoff signoff-checks
+.PHONY: all build-1.0 build-1.1 build-2.0 build-2.1 build-2.2 build-2.3 build-2.4 build-3.0 build-3.1 signoff signoff-checks
 build-1.0: synth gds views picture picture-routed
 build-1.1: views-eco1 picture-eco1
 build-2.0: views-g160 picture-g160 g160-ram-clock
@@ -346,7 +346,8 @@ build-2.2: views-g160e2 picture-g160e2 g160e2-ram-clock g160e2-synth
 build-2.3: views-g160r picture-g160r g160r-ram-clock g160r-spare-report
 build-2.4: views-g160p picture-g160p g160p-ram-clock
 build-3.0: views-g160c picture-g160c g160c-ram-clock
-all: build-1.0 build-1.1 build-2.0 build-2.1 build-2.2 build-2.3 build-2.4 build-3.0
+build-3.1: views-g160t picture-g160t g160t-ram-clock
+all: build-1.0 build-1.1 build-2.0 build-2.1 build-2.2 build-2.3 build-2.4 build-3.0 build-3.1
 
 SIGNOFF_CHECKS := check-floorplan check-xcheck check-xcheck-netlist check-scan check-clock-tree \
     check-utilisation check-stream-pins check-views check-abutment check-abutment-flat check-lef-antenna \
@@ -375,7 +376,7 @@ signoff-checks: build-1.0
 # its own rows, so recording runs can go side by side too.
 SIGNOFF ?= signoff
 # The newest release goes first, so that its verdict comes early.
-SIGNOFF_CONFIGS := nembus_aoa_g160_compact nembus_aoa_g160_power nembus_aoa nembus_aoa_eco1 nembus_aoa_g160 nembus_aoa_g160_spares \
+SIGNOFF_CONFIGS := nembus_aoa_g160_test_bus nembus_aoa_g160_compact nembus_aoa_g160_power nembus_aoa nembus_aoa_eco1 nembus_aoa_g160 nembus_aoa_g160_spares \
     nembus_aoa_g160_eco2 nembus_aoa_g160_respin
 SIGNOFF_JOBS ?= 3
 SIGNOFF_FLAGS ?=
@@ -411,7 +412,7 @@ $(SIGNOFF_CONFIGS:%=signoff-run-%): signoff-run-%:
 	$(call signoff_run,$*,$*,$(SIGNOFF_RUN_FLAGS))
 
 signoff: all signoff-checks checks-eco1 equivalence-eco1 signoff-checks-g160 signoff-checks-g160s signoff-checks-g160e2 \
-    signoff-checks-g160r signoff-checks-g160p signoff-checks-g160c
+    signoff-checks-g160r signoff-checks-g160p signoff-checks-g160c signoff-checks-g160t
 	$(MAKE) --no-print-directory signoff-runs
 	$(MAKE) --no-print-directory power-breakdowns
 
@@ -422,7 +423,7 @@ signoff-runs:
 	@$(call runs_ended,)
 
 # Each release alone
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 signoff-2.3 signoff-2.4 signoff-3.0
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0 signoff-2.1 signoff-2.2 signoff-2.3 signoff-2.4 signoff-3.0 signoff-3.1
 signoff-1.0: signoff-checks
 	$(SIGNOFF) run signoff/nembus_aoa.toml $(SIGNOFF_ALONE_FLAGS)
 
@@ -446,6 +447,9 @@ signoff-2.4: signoff-checks-g160p
 
 signoff-3.0: signoff-checks-g160c
 	$(SIGNOFF) run signoff/nembus_aoa_g160_compact.toml $(SIGNOFF_ALONE_FLAGS)
+
+signoff-3.1: signoff-checks-g160t
+	$(SIGNOFF) run signoff/nembus_aoa_g160_test_bus.toml $(SIGNOFF_ALONE_FLAGS)
 
 # The release bars, on what make signoff built, side by side as its runs
 $(SIGNOFF_CONFIGS:%=release-run-%): release-run-%:
@@ -472,8 +476,10 @@ include scripts/respin_bench.mk
 include scripts/respin_checks.mk
 include flow/g160_power.mk
 include flow/g160_compact.mk
+include flow/g160_test_bus.mk
 include scripts/compact_floorplan.mk
 include scripts/compact_checks.mk
+include scripts/test_bus_checks.mk
 include scripts/power_bench.mk
 include scripts/power_checks.mk
 include scripts/power_estimate.mk

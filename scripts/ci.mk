@@ -46,7 +46,12 @@ CI_LANE_function := ci-eco1 ci-g160 ci-g160e2 check-lockstep-rtl check-lockstep-
     check-xcheck-negative check-lanes check-lanes-negative check-scan-negative check-utilisation-negative \
     check-stream-pins-negative
 
-CI_LANES := mutants layouts g160r g160p g160c function
+# Release 3.1
+# No other lane reads its netlist, so it is synthesized in its own lane.
+CI_G160T_LAYOUT := g160t-place early-g160t check-floorplan-g160t check-utilisation-g160t ci-equivalence-g160t
+CI_LANE_g160t := g160t-synth ci-g160t $(CI_G160T_LAYOUT)
+
+CI_LANES := mutants layouts g160r g160p g160c g160t function
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 .PHONY: ci ci-steps ci-sources ci-netlists $(CI_LANES:%=ci-lane-%) ci-function ci-eco1 ci-equivalence ci-g160r ci-g160p
@@ -103,7 +108,7 @@ ci-steps:
 
 # Patched copies of the sources
 # Lanes read them side by side, so they are made before the lanes start.
-ci-sources: eco1-src g160-src g160e2-src g160r-src g160p-src
+ci-sources: eco1-src g160-src g160e2-src g160r-src g160p-src g160t-src
 
 # 2.4's netlist and 3.0's copy of it
 # The 2.4 and 3.0 lanes both read the netlist, so it is made here, first by its

@@ -168,16 +168,23 @@ G160P_LATE_RUNS_dwell_sums := groups
 G160P_LATE_RUNS_fit_engine := groups stalls
 G160P_LATE_SEED := 1
 
-# The copy of a unit's bad input, its design description and bench list
-$(G160P_LATE)/%/bench.f: $(G160P)/design.json tests/cases/g160p_late_%.patch
+# The copy of a unit's bad input, its design description and bench list. A
+# later release runs the same units on its own sources (G160P_LATE_SRC and
+# G160P_LATE_DESIGN), with its own patch for a unit that it changed
+# (G160P_LATE_PATCH_unit).
+G160P_LATE_SRC ?= $(G160P_SRC)
+G160P_LATE_DESIGN ?= $(G160P)/design.json
+G160P_LATE_PATCH = $(or $(G160P_LATE_PATCH_$(1)),tests/cases/g160p_late_$(1).patch)
+
+$(G160P_LATE)/%/bench.f: $(G160P_LATE_DESIGN) tests/cases/g160p_late_%.patch $(foreach unit,$(G160P_LATE_UNITS),$(G160P_LATE_PATCH_$(unit)))
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cp -r $(G160P_SRC) $(@D)/src
-	patch -p1 -s -d $(@D)/src < tests/cases/g160p_late_$*.patch
+	cp -r $(G160P_LATE_SRC) $(@D)/src
+	patch -p1 -s -d $(@D)/src < $(call G160P_LATE_PATCH,$*)
 	python3 -c "import json, sys; d = json.load(open(sys.argv[1])); \
 	    fix = lambda paths: [sys.argv[3] + path.removeprefix(sys.argv[2]) for path in paths]; \
 	    d['files'] = fix(d['files']); d['bench']['files'] = fix(d['bench']['files']); \
-	    json.dump(d, open(sys.argv[4], 'w'), indent=2)" $(G160P)/design.json $(G160P_SRC) $(@D)/src $(@D)/design.json
+	    json.dump(d, open(sys.argv[4], 'w'), indent=2)" $(G160P_LATE_DESIGN) $(G160P_LATE_SRC) $(@D)/src $(@D)/design.json
 	$(call g160r_bench_list,$(@D)/design.json)
 
 $(G160P_LATE)/%/verilator/obj/bench: $(G160P_LATE)/%/bench.f

@@ -8,11 +8,14 @@ POWER_BREAKDOWN := python3 scripts/power_breakdown.py
 POWER_SOURCE_G160R ?= build/signoff/nembus_aoa_g160_respin
 POWER_SOURCE_G160P ?= build/signoff/nembus_aoa_g160_power
 POWER_SOURCE_G160C ?= build/signoff/nembus_aoa_g160_compact
+POWER_SOURCE_G160T ?= build/signoff/nembus_aoa_g160_test_bus
 
-.PHONY: power-breakdowns power-breakdown-g160r power-breakdown-g160p power-breakdown-g160c power-breakdown-negative
+.PHONY: power-breakdowns power-breakdown-g160r power-breakdown-g160p power-breakdown-g160c power-breakdown-g160t \
+    power-breakdown-negative
 
 # After the sign-off runs, since each breakdown and the bad inputs read them
-power-breakdowns: power-breakdown-g160r power-breakdown-g160p power-breakdown-g160c power-breakdown-negative
+power-breakdowns: power-breakdown-g160r power-breakdown-g160p power-breakdown-g160c power-breakdown-g160t \
+    power-breakdown-negative
 
 power-breakdown-g160r: scripts/power_breakdown.py
 	@mkdir -p $(G160R)/power
@@ -28,6 +31,11 @@ power-breakdown-g160c: scripts/power_breakdown.py
 	@mkdir -p $(G160C)/power
 	$(POWER_BREAKDOWN) --run build/signoff/nembus_aoa_g160_compact --netlist $(G160C_PD)/final.v \
 	    --out $(G160C)/power/breakdown.txt --source "$(POWER_SOURCE_G160C)"
+
+power-breakdown-g160t: scripts/power_breakdown.py
+	@mkdir -p $(G160T)/power
+	$(POWER_BREAKDOWN) --run build/signoff/nembus_aoa_g160_test_bus --netlist $(G160T_PD)/final.v \
+	    --out $(G160T)/power/breakdown.txt --source "$(POWER_SOURCE_G160T)"
 
 # Bad inputs: 2.3's run against 2.2's netlist, and 2.3's run with a power
 # table that lost its last hundred rows
