@@ -98,8 +98,9 @@ The scan-start packet must reach an instance after the last sample of the panel'
 dwell 31 and before its dwell 0, because the next ``sin_dwell`` is taken as dwell 0
 and decides which subarrays the receivers serve. A packet keeps its place among the
 samples from instance to instance, so one sent into instance 0 in that gap reaches all
-four in it. Scans then follow back to back. The delay line holds zero for its first
-256 cycles after reset and the loop needs time to lock. The first fit may report the
+four in it. Scans then follow back to back. The delay line's output is zero for the
+first 257 edges after ``rst_n`` rises (up to edge e3 + 254 of nembus-aoa interface,
+section Pilot loop), and the loop needs time to lock. The first fit may report the
 instance as unlocked in its header.
 
 Sum-beam alignment
@@ -179,9 +180,13 @@ take ``mbist_rdata`` from each instance apart. The cycle numbers below are those
 nembus-aoa interface, section Memory test.
 
 1. Raise ``mbist_en``. A running fit is aborted without sending more words, and the
-   integration in progress is dropped.
-2. Wait two edges after the first edge that samples ``mbist_en`` high, while the
-   enable passes its three stages. Strobes before that are ignored.
+   integration in progress is dropped. In release 3.1 a coefficient row packet that
+   reaches the instance before ``mbist_en`` is sampled high is still written, so a
+   controller that sends rows just before it starts memory test can rely on them only
+   from 3.1 on.
+2. Wait while the enable passes its four stages. Strobes are taken from the third edge
+   after the first edge that samples ``mbist_en`` high (edge x+3), and earlier ones are
+   ignored. Releases 1.0 to 3.0 have three stages and take strobes from edge x+2.
 3. Select a memory with ``mbist_sel`` and perform writes and reads. Narrower memories
    use the low bits of ``mbist_wdata`` and return zero-extended data. A read shows its
    row on ``mbist_rdata`` three edges after it is sampled. The delay line is tested
@@ -192,7 +197,9 @@ nembus-aoa interface, section Memory test.
    the test wrote and the registers are back at their reset values.
 
 The stream is forwarded throughout, and the other instances keep tracking while one
-is tested.
+is tested. If ``rst_n`` falls during memory test, a BIST write sampled at the edge
+before still completes in release 3.1. Releases 1.0 to 3.0 lose it and may leave its
+row corrupted.
 
 Reset
 -----

@@ -161,7 +161,8 @@ An instance takes a packet whose hop count is zero or whose broadcast bit is set
 With four instances in a row, a packet that enters instance 0 with hop count h is taken
 by instance h alone, or by all four when broadcast. A packet is lost if it is sampled
 while the instance is in reset, during the two cycles in which the reset is released,
-or while memory test is active (see below).
+or while memory test is active (see below). It is also lost when ``rst_n`` falls
+before the edge after the one that sampled it.
 
 Registers
 ---------
@@ -235,7 +236,8 @@ Pilot loop
 ----------
 
 Let s(t) be ``sum_data`` sampled at edge t, as complex sI + j sQ. The delay line gives
-y(t) = s(t - D - 2) in its read register after edge t. From there the loop registers:
+y(t) = s(t - D - 2) in its read register after edge t, with D as held before edge
+t - 1. From there the loop registers:
 
 .. list-table::
    :header-rows: 1
@@ -267,10 +269,11 @@ y(t) = s(t - D - 2) in its read register after edge t. From there the loop regis
 
 ``>>>`` is an arithmetic shift (rounding toward minus infinity). Every register starts
 at zero after reset. The delay line's write address is zero after reset and advances at
-every edge, the read at edge e uses address (write address - D) with both as held before
-e, and the read register holds zero until the write address has wrapped once (256
-writes), so that no unwritten row is ever used. The table holds T[k] = round(127 sin(pi k / 512)) for k = 0 to 256,
-and with q = p[23:22] and k = p[21:14]:
+every edge from edge e3 on, and the read at edge e uses address (write address - D) with
+both as held before e. The read register is zero up to edge e3 + 254 and follows the
+line from edge e3 + 255 on (e3 as in section Reset, y + 3 after memory test), so that no
+unwritten row is ever used. The table holds T[k] = round(127 sin(pi k / 512)) for
+k = 0 to 256, and with q = p[23:22] and k = p[21:14]:
 
 .. list-table::
    :header-rows: 1
@@ -316,14 +319,22 @@ per-dwell sums are 25-bit, which holds 512 samples of any input.
 
 Scans start with a type-3 packet. The next ``sin_dwell`` starts dwell 0, and dwells 0
 to 31 make one scan. Scans then follow back to back for as long as dwells arrive, until
-a reset or memory test. A scan-start packet while scans run is ignored. Receiver r in
-dwell d belongs to subarray 8 d + r.
+a reset or memory test. Dwells form only while scans run, so a ``sin_dwell`` before the
+first scan-start packet after a reset or memory test starts nothing and is not counted.
+A scan-start packet while scans run is ignored. Receiver r in dwell d belongs to
+subarray 8 d + r.
 
 Dwell sums and integrations
 ---------------------------
 
-An integration is ``SCANS`` scans summed into one of two banks. Each dwell that is not
-dropped is rounded, I and Q apart, to v = round(sum / 2^SUM_SHIFT) and then:
+An integration is ``SCANS`` scans summed into one of two banks. Scans are numbered from
+1 in each integration. Each scan compares its number with the ``SCANS`` that it holds
+from its dwell 0, and the integration ends with the first scan whose number is at least
+that value. For example, when ``SCANS`` goes from 6 to 2 during scan 3, scan 4 holds 2
+and ends the integration.
+
+Each dwell that is not dropped is rounded, I and Q apart, to v = round(sum / 2^SUM_SHIFT)
+and then:
 
 * if the dwell's row group has not yet been written in this integration, the row
   becomes sat24(v);
@@ -410,9 +421,10 @@ Memory test
 -----------
 
 Memory test begins when ``mbist_en`` goes high and ends when it goes low. ``mbist_en``
-passes three register stages. After the first the functional memory ports are off,
-after the second every memory's BIST_EN is high, and with all three high the BIST
-accesses pass. Leaving test runs the same steps in reverse.
+passes a chain of register stages, which turn the functional memory ports off, then
+raise every memory's BIST_EN and then let the BIST strobes through. Leaving test runs
+the same steps in reverse. The memories forbid any access in the cycle before and the
+cycle after BIST_EN changes, and the stages keep to that rule on entry and on exit.
 
 .. list-table::
    :header-rows: 1
@@ -432,22 +444,66 @@ accesses pass. Leaving test runs the same steps in reverse.
    * - 5 to 7
      - none; reads return zero
 
-Let edge x be the first edge that samples ``mbist_en`` high. The functional registers
-are cleared at edge x+1, every BIST_EN is high after edge x+1, and BIST strobes pass
-from edge x+2 on. ``mbist_sel``, ``mbist_addr``, ``mbist_we``, ``mbist_re`` and
-``mbist_wdata`` are registered at the south edge. A strobe passes when ``mbist_en`` is
-sampled high at the same edge and at the two edges before it. A write sampled at edge t
-is done at edge t+1. A read sampled at edge t shows its row on ``mbist_rdata`` after
-edge t+3 and holds it until the next read. A write and a read in the same cycle write
-and read the same row, and the read returns the new data. Let edge y be the first edge
-that samples ``mbist_en`` low again. BIST_EN falls after edge y+1 and the functional
-registers run again from edge y+3 on.
+Selects 3 and 4 each take writes and reads. The delay line's ports are named after
+their functional use.
+
+Let edge x be the first edge that samples ``mbist_en`` high. From release 3.1 on,
+``mbist_en`` passes four stages. The functional registers are cleared at edge x+1, the
+functional memory ports are off after edge x+1, every BIST_EN is high after edge x+2,
+and BIST strobes pass from edge x+3 on. A strobe passes when ``mbist_en`` is sampled
+high at the same edge and at the three edges before it, and none of those four edges
+samples the instance in reset (``rst_n`` low, or edges e1 and e2 of section Reset). A
+coefficient row write from a type-2 packet sampled at edge x-1 reaches the memory in
+the cycle after edge x and is done at edge x+1. A packet sampled at edge x or later is
+lost.
+
+Releases 1.0 to 3.0 have three stages. They also clear the functional registers at
+edge x+1, but their functional memory ports are off after edge x, BIST_EN is high after
+edge x+1, and strobes pass from edge x+2 on, when ``mbist_en`` is sampled high at the
+same edge and at the two edges before it. In these releases a row write from a packet
+sampled at edge x-1 is lost.
+
+``mbist_sel``, ``mbist_addr``, ``mbist_we``, ``mbist_re`` and ``mbist_wdata`` are
+registered at the south edge. A write sampled at edge t is done at edge t+1. A read
+sampled at edge t shows its row on ``mbist_rdata`` after edge t+3 and holds it until
+the next read. A write and a read in the same cycle write and read the same row, and
+the read returns the new data.
+
+A sums row holds I in ``[47:24]`` and Q in ``[23:0]``, and the first integration after
+a reset or memory test accumulates in bank 0. A coefficient row is laid out as in
+section Coefficient rows. The pilot loop writes the sum-beam sample taken at edge
+e3 + r - 1 + 256k into row r of the delay line, in the format of ``sum_data``, and the
+write is done at edge e3 + r + 1 + 256k (k = 0, 1, 2 and so on, e3 as in section Reset,
+y + 3 after memory test).
+
+Let edge y be the first edge that samples ``mbist_en`` low again. No strobe sampled at
+edge y or later passes, and BIST_EN falls after edge y+1. The functional memory ports
+are on again after edge y+2, the functional registers run again from edge y+3 on, and
+a packet sampled at edge y+2 is the first that is taken. Leaving test is the same in
+every release.
 
 While test is active the instance behaves as in reset, except that the stream is still
 forwarded: a running fit is aborted and sends no more words, ``res_valid`` is low,
 packets are lost and nothing is accumulated. After test the instance is in its reset
 state. The memories hold whatever the test wrote, so the coefficients must be written
 again and nothing accumulates until a scan-start packet.
+
+A reset clears ``mbist_rdata`` at once, and it then reads zero until a read shows. A
+read that has not yet shown when ``rst_n`` falls is lost. If ``mbist_en`` is still high
+when the reset ends, edge e3 counts as edge x.
+
+From release 3.1 on, a reset reaches the enable stages and the strobes only at clock
+edges. No strobe sampled while the instance is in reset passes, but a write sampled at
+edge t is done at edge t+1 also when ``rst_n`` falls before edge t+1. The first stage
+clears at the first edge that samples the reset and the others follow one edge apart,
+as when ``mbist_en`` falls. BIST_EN therefore falls after the second edge in reset, and
+the functional ports stay off through the cycle after it, which keeps the rule on
+accesses next to a BIST_EN change at a reset too.
+
+In releases 1.0 to 3.0 the enable stages and the strobe registers clear as soon as
+``rst_n`` falls, so no strobe passes while the instance is in reset. A BIST write whose
+cycle ``rst_n`` cuts is lost and may leave its row corrupted, since BIST_EN then falls
+next to the access.
 
 Reset
 -----
@@ -459,7 +515,8 @@ value up to edge e2 and may change from edge e3 on, and a packet sampled at edge
 the first that is taken. The stream is forwarded throughout, since
 the pass-through registers have no reset. Memory contents survive a reset, but nothing
 accumulates after it until a scan-start packet. The registers that drive the memories'
-enables clear at a clock edge, so a reset never cuts a write short.
+functional enables clear at a clock edge, so a reset never cuts a functional write
+short. Section Memory test gives what a reset does to the BIST accesses.
 
 The delay line's read port is the exception from release 2.2 on. Its memory enable
 falls as soon as ``rst_n`` asserts, ahead of the read address, which the reset moves
@@ -488,7 +545,9 @@ Where requests meet
    * - dwell-sum adds and the bank swap
      - the swap waits until the last add of dwell 31 has been written
    * - BIST access and functional access
-     - functional ports are off from the first stage of ``mbist_en``; BIST accesses pass only with all three stages high
+     - functional ports are off from the second of four stages of ``mbist_en`` in 3.1
+       and from the first of three in 1.0 to 3.0, and BIST accesses pass only with
+       every stage high
    * - packet in mid-dwell
      - the dwell goes on; the packet word is not a sample and does not count
    * - ``sin_dwell`` before a dwell has ended
@@ -503,6 +562,10 @@ Where requests meet
      - integration dropped, overrun count up, same bank reused
    * - BIST write and read on one row in one cycle
      - the read returns the new data
+   * - BIST write and a reset
+     - in 3.1 a write sampled before ``rst_n`` falls is done one edge later, and in 1.0
+       to 3.0 it is lost if ``rst_n`` falls before that edge, and its row may be
+       corrupted
    * - reset with the delay line's write port on row 254
      - from release 2.2, the write completes and the read port is off, and from 2.3
        the read address holds until that edge; in 1.0 to 2.1 both ports address row
