@@ -614,3 +614,56 @@ the rows and sites of the kit and the edges' pin counts.
        found path by path in the flow's timing, the views' check and sign-off.
      - ``runs/g160p_view_setup.rst``; 3.0's views against sign-off in
        ``runs/g160c_first.rst`` (+0.315 ns against +0.318 ns)
+
+Release 3.1
+-----------
+
+Release 3.1 mends the memory test bus of 3.0 (nembus-aoa specification, section
+Release 3.1). Its plan was worked edge by edge: every pattern of ``mbist_en`` over ten
+edges, each with no reset or with ``rst_n`` falling in either phase of any of those
+cycles for zero to three edges, with a write strobe and a functional access wanted in
+every cycle, on the 3.1 and the 3.0 RTL, and a four-state power-up of the whole block.
+No access came next to a BIST_EN change on 3.1, and the row write of edge x-1 reached
+its memory. The 3.0 RTL failed the same sweep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 32 25
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - V1
+     - A reset that no edge samples, during memory test, holds the internal reset for
+       edges e1 and e2 only. The stages are then 0, 0, 1, 1 after e2, so the third
+       stage held the logic at e3: a row packet sampled at e2 (x-1 when ``mbist_en``
+       stays high, the first packet taken when it falls) was lost, and the plan's
+       "every stage is low by edge e3" was false.
+     - minor
+     - A register of the reset at the last edge keeps the third stage from holding
+       the logic at the edge after a reset, while it still keeps the ports off for
+       the cycle after BIST_EN falls. The plan states the stages as they are after
+       such a reset. An assertion holds the logic free at the first edge that samples
+       the reset released.
+     - the assertion, which fails on the RTL without the register; ``mbist`` run's
+       resets that no edge samples, in both phases
+   * - V2
+     - With the clock started after a power-up reset, the stages come up unknown and
+       only e1 and e2 are in reset, so ``test_hold`` was unknown after e2, and a
+       four-state run of the block let the fit engine's gate and ``res_valid`` go
+       unknown and then high at edges 1,050 to 1,053.
+     - minor
+     - The same register makes ``test_hold`` known after e2, since it masks the third
+       stage there. BIST_EN may still be unknown in the cycle after e1 and
+       ``func_off`` after e2, with no access wanted in either cycle.
+     - not covered by a project check: the own four-state check holds the reset with
+       the clock running, where every stage clears. Sign-off's netlist runs start
+       from random values with the clock running too.
+   * - V3
+     - The comment at the input clock gate named stages two to four, where the enable
+       is formed from stages one to three.
+     - minor
+     - The comment names the first three stages, before the edge.
+     - -

@@ -231,12 +231,13 @@ Memory test bus
 ~~~~~~~~~~~~~~~
 
 ``aoa_mbist_bus`` registers the test bus at the south pins in both directions and
-drives the BIST ports of the four memories. ``mbist_en`` passes three register stages.
-The first turns the functional memory ports off and aborts a running fit, the second
-drives every memory's BIST_EN, and BIST accesses pass only while all three are high.
-Leaving test runs the same steps in reverse. The kit's memories forbid any access in
-the cycle before and the cycle after BIST_EN changes, and the three stages keep to
-that on entry and on exit. Repair, as described in Memory Built-In Self-Repair
+drives the BIST ports of the four memories. In releases 1.0 to 3.0 ``mbist_en`` passes
+three register stages. The first turns the functional memory ports off and aborts a
+running fit, the second drives every memory's BIST_EN, and BIST accesses pass only
+while all three are high. Leaving test runs the same steps in reverse. The kit's
+memories forbid any access in the cycle before and the cycle after BIST_EN changes, and
+the three stages keep to that on entry and on exit. Release 3.1 adds a fourth stage and
+clears the stages at clock edges (section Release 3.1). Repair, as described in Memory Built-In Self-Repair
 (section Memory BISR Techniques), needs spare rows or columns, and the kit's macros
 have none. A failing memory is only reported by the chip's controller.
 
@@ -263,8 +264,9 @@ Every memory, clock gate and synchroniser stands in a wrapper of its own.
 
 In the memory wrappers ``A_DLY`` and ``B_DLY`` are tied high, the bit masks are all
 ones, ``BIST_CLK`` is ``clk`` and ``VDDARRAY`` joins ``VDD``. The registers that drive
-a memory's enables clear at a clock edge, not asynchronously, to avoid a reset cutting
-a write short and corrupting a row.
+a memory's functional enables clear at a clock edge, not asynchronously, to avoid a
+reset cutting a write short and corrupting a row. From release 3.1 on the test bus's
+enable stages and strobe registers, which drive the BIST ports, do the same.
 
 Memories
 --------
@@ -1893,3 +1895,133 @@ from a three-line script in ``flow/g160_compact/`` that reads
 the global routes it replaces with one that takes each RAM's drop. The
 sign-off configuration is ``signoff/nembus_aoa_g160_compact.toml`` with the locked limits
 of its name and no ``[frozen]`` table, and the views are in ``build/g160_compact/views``.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with the memory test bus mended in two places where a
+write that a port had accepted never reached its memory. A coefficient row packet
+sampled at edge x-1, the edge before memory test begins, must be written (nembus-aoa
+interface, section Packets), and in 3.0 its write reached the memory in the cycle
+after edge x, when the first enable stage had already turned the functional port off.
+A BIST write sampled at edge t must be done at edge t+1, and in 3.0 a reset that fell
+before edge t+1 cleared the strobe and the enable stages at once, which cut the access
+short and moved BIST_EN next to it. Only ``aoa_mbist_bus`` changes. The function at
+the ports is otherwise 3.0's, and so are the outline, the pins, the floorplan, the
+stages, the limits and every own bound. Releases 1.0 to 3.0 keep their sources, layouts
+and checks and rebuild as they were.
+
+The enable stages
+~~~~~~~~~~~~~~~~~
+
+The row write that a packet sampled at edge x-1 asks for is registered at edge x in
+the fit engine and is done at edge x+1, so the functional ports must stay on up to edge
+x+1. Since no access may come in the cycle before BIST_EN changes, BIST_EN can rise no
+earlier than after edge x+2, and since none may come in the cycle after, the first
+strobe is the one sampled at edge x+3. One more register stage gives that sequence.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - formed from
+     - on entry (x first edge with ``mbist_en`` high)
+     - on exit (y first edge with ``mbist_en`` low)
+   * - logic held as in reset (``test_hold``)
+     - stage 1, 2 or 3 high (stage 3 not at the edge after a reset)
+     - cleared at edge x+1
+     - runs again from edge y+3
+   * - functional ports off (``func_off``)
+     - stage 2 or 3 high
+     - off after edge x+1
+     - on after edge y+2
+   * - BIST_EN (``bist_en``)
+     - stages 2 and 3 high
+     - high after edge x+2
+     - low after edge y+1
+   * - strobes pass
+     - all four stages high
+     - sampled from edge x+3
+     - last sampled at edge y-1
+
+BIST_EN rises one edge after the ports turn off and falls one edge before they turn
+on, and no strobe passes in the edge on either side of its change, so the memories'
+rule holds on entry and exit. Leaving test keeps 3.0's edges. The input clock gate
+opens with stages 1 to 3 high, the earliest edge at which a strobe can be sampled that
+will pass.
+
+The reset
+~~~~~~~~~
+
+The stages and the strobe registers lose their asynchronous clear. The first stage
+takes ``mbist_en && rst_n`` at each edge, with ``rst_n`` the synchronised reset, and the
+others follow it, so a reset steps them down one edge apart exactly as a fall of
+``mbist_en`` does. A strobe sampled at edge t holds its BIST_MEN and BIST_WEN through
+the cycle and is done at edge t+1 wherever ``rst_n`` falls in that cycle. The first
+stage is low after the first edge in reset, so no strobe sampled in reset passes.
+BIST_EN falls after the second edge in reset and the functional ports stay off through
+the cycle after that, so no access lies next to the change. The synchroniser holds the
+internal reset low for at least two edges, e1 and e2 of the release. A reset that no
+edge samples gives only those two, and the third stage is then still high after edge
+e2, where it keeps the ports off for the cycle after BIST_EN fell. A register of the
+reset at the last edge keeps that stage from holding the logic, so the logic runs from
+edge e3 after every reset, and a test that is still requested then begins with edge e3
+as its edge x. The strobe registers need no reset, because no strobe passes until the
+first stage has been high for four edges. The read return
+registers and ``mbist_rdata`` keep their asynchronous clear: a reset drops a read on
+its way to the port, and the port reads zero at once.
+
+Forms not taken
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - why not
+   * - keep three stages and turn the functional ports off one edge later
+     - BIST_EN would still rise after edge x+1, with the row write in the cycle
+       before it
+   * - register the row write one edge earlier in the fit engine
+     - the packet is decoded from the west register, which loads at edge x-1, so the
+       write cannot reach the memory before the cycle after edge x without a path from
+       the stream pins to the memory
+   * - keep the asynchronous clear and gate BIST_MEN with the reset
+     - BIST_MEN and BIST_EN would still change in mid-cycle, next to the access
+   * - an ECO on the routed 3.0 database
+     - the change turns five asynchronous-clear registers into plain ones and adds two
+       registers and their gates, more than the spares serve without a new routing
+       pass, and a new layout in the same outline keeps every check of 3.0
+
+Verification
+~~~~~~~~~~~~
+
+The bench and the reference model are patched for 3.1 on the grade's copy
+(``grade/g160_test_bus/2_bench.patch``). The model passes a strobe when ``mbist_en`` is
+sampled high at the edge and at the three before it, with none of the four in reset.
+The bench's ``mbist`` run adds two sequences, which also run alone as ``mbist_entry``
+and ``mbist_reset``. The first sends row packets at edges x-2, x-1 and x with the
+instance idle and in mid-fit, and a write strobe at edge x+2, and reads the rows back
+at x+3 on: the rows of x-2 and x-1 hold the packets, the row of x its old value. The
+second writes a row of every select at edge x+3, asserts ``rst_n`` in the low phase
+before the next edge or in the high phase just after it, for one to three edges or
+released before any edge samples it, with a write strobe on the first edge in reset,
+and reads the row back in a new test. Both
+sequences fail on 2.4's RTL and pass on 3.1's, in the project's simulator and in
+Verilator (``make check-test-bus-runs-negative``, ``make check-test-bus-runs``). The
+module's assertions hold the memories' rule around every BIST_EN change through a
+reset too, that no strobe passes after an edge that samples the reset, and that the
+logic is not held at the first edge that samples the reset released.
+
+How release 3.1 is built
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Make copies the sources with every patch up to 2.4's and those of
+``grade/g160_test_bus/`` into ``build/g160_test_bus/src`` and synthesizes them at the
+grade's period. The floorplan, scan, grid, placement, tree and final stages are 3.0's
+scripts with ``G160_DIR=build/g160_test_bus``, each reading
+``flow/g160_test_bus/settings.tcl`` after 3.0's settings. The routing stage is 3.0's
+too. The only setting of its own is each RAM's drop from global to detailed routes,
+measured on 3.1's first layout (run ``g160t-first``). The sign-off configuration is
+``signoff/nembus_aoa_g160_test_bus.toml`` with 3.0's locked limits, and the views are in
+``build/g160_test_bus/views``.
