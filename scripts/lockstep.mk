@@ -61,17 +61,31 @@ $(LOCKSTEP_RECORDS)/runs.txt: $(LOCKSTEP_REFERENCE) tests/lockstep_recorder.sv s
 	test $$failed -eq 0
 	mv $(LOCKSTEP_RECORDS)/runs.new $@
 
+# A release that changes the ports' behaviour in one run on purpose names that
+# run in LOCKSTEP_DIFFERING and the port where it must first differ in
+# LOCKSTEP_DIFFERING_PORT. Such a run counts only when its first difference is
+# on that port, and the cycles after it are not compared.
+LOCKSTEP_DIFFERING ?=
+LOCKSTEP_DIFFERING_PORT ?=
+
 # $(call lockstep_replay,NAME,OPTIONS): replay every record on the build that
 # $(LOCKSTEP_DIR)/NAME/replay.f lists, with a line for each run and a summary
 # line in $(LOCKSTEP_DIR)/NAME.log
-lockstep_replay = ( passed=0; failed=0; \
+lockstep_replay = ( passed=0; failed=0; differing=0; \
     while read name file plusargs; do \
         log=$(LOCKSTEP_DIR)/$(1)/$$file.log; \
         timeout $(LOCKSTEP_TIMEOUT) $(call LOCKSTEP_SIM,$(LOCKSTEP_DIR)/$(1)/replay.f,aoa_lockstep_tb) $(2) \
             +lockstep_run=$$name +lockstep_record=$(LOCKSTEP_RECORDS)/$$file.rec +period_ns=$(LOCKSTEP_DESIGN_PERIOD) \
             < /dev/null > $$log 2>&1; status=$$?; \
         verdict=$$(grep -m 1 -E '^(PASS|FAIL) lockstep ' $$log); \
-        if test $$status -eq 0 && echo "$$verdict" | grep -q "^PASS lockstep $$name: " && ! grep -q 'FAIL' $$log; then \
+        if echo " $(LOCKSTEP_DIFFERING) " | grep -q " $$name "; then \
+            if echo "$$verdict" | grep -q "^FAIL lockstep $$name: cycle [0-9]* $(LOCKSTEP_DIFFERING_PORT) "; then \
+                differing=$$((differing + 1)); echo "expected difference: $$(echo "$$verdict" | sed 's/^FAIL //')"; \
+            else \
+                failed=$$((failed + 1)); \
+                echo "FAIL lockstep $$name: expected to differ first on $(LOCKSTEP_DIFFERING_PORT), got: $${verdict:-exit $$status}"; \
+            fi; \
+        elif test $$status -eq 0 && echo "$$verdict" | grep -q "^PASS lockstep $$name: " && ! grep -q 'FAIL' $$log; then \
             passed=$$((passed + 1)); echo "$$verdict"; \
         elif echo "$$verdict" | grep -q "^FAIL lockstep $$name: "; then \
             failed=$$((failed + 1)); echo "$$verdict"; \
@@ -83,7 +97,8 @@ lockstep_replay = ( passed=0; failed=0; \
     done < $(LOCKSTEP_RECORDS)/runs.txt; \
     runs=$$((passed + failed)); \
     if test $$failed -eq 0 && test $$runs -gt 0; then \
-        echo "PASS lockstep_$(1): $$runs of $$runs runs equal at every compared port in every cycle"; \
+        echo "PASS lockstep_$(1): $$runs of $$runs runs equal at every compared port in every cycle$$(test $$differing -eq 0 \
+            || echo ", $$differing run differing where expected")"; \
     else \
         echo "FAIL lockstep_$(1): $$failed of $$runs runs differ or did not run"; exit 1; \
     fi ) > $(LOCKSTEP_DIR)/$(1).log 2>&1

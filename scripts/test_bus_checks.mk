@@ -282,10 +282,12 @@ check-two-port-monitor-g160t-negative:
 	@$(MAKE) --no-print-directory -o $(G160)/design.json -o $(MONITOR_BAD_NETLIST) check-two-port-monitor-negative \
 	    ECO2_MONITOR=$(G160T_MONITOR)
 
-# Lockstep against release 1.1's records, on the 3.1 RTL and hand-off netlist
+# Lockstep against release 1.1's records, on the 3.1 RTL and hand-off netlist.
+# The mbist run's strobe at edge x+2 passes in 1.1 and not in 3.1, so that run
+# must first differ on mbist_rdata, and is not compared after it.
 G160T_LOCKSTEP_NETLIST ?= $(G160T_VIEWS)/nembus_aoa.v
 G160T_LOCKSTEP_VARS = -o $(LOCKSTEP_REFERENCE) LOCKSTEP_DESIGN=$(G160T)/design.json LOCKSTEP_DESIGN_SRC=$(G160T_SRC) \
-    LOCKSTEP_DIR=$(G160T_CHECKS)/lockstep
+    LOCKSTEP_DIR=$(G160T_CHECKS)/lockstep LOCKSTEP_DIFFERING=test=mbist LOCKSTEP_DIFFERING_PORT=mbist_rdata
 
 check-lockstep-rtl-g160t: $(G160T)/design.json
 	@$(MAKE) --no-print-directory check-lockstep-rtl $(G160T_LOCKSTEP_VARS)
