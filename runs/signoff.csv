@@ -111,3 +111,17 @@ nembus_aoa_g160_spares,setup_slack_ns,0.407725
 nembus_aoa_g160_spares,synth_cells,29511
 nembus_aoa_g160_spares,timed_endpoints,28861
 nembus_aoa_g160_spares,wire_length_um,1.88077e+06
+nembus_aoa_g160_test_bus,bench_scan_cycles,16384
+nembus_aoa_g160_test_bus,cell_area_um2,557180
+nembus_aoa_g160_test_bus,core_area_um2,1.28198e+06
+nembus_aoa_g160_test_bus,die_area_um2,1.29969e+06
+nembus_aoa_g160_test_bus,excepted_endpoints,4178
+nembus_aoa_g160_test_bus,exceptions,12
+nembus_aoa_g160_test_bus,hold_slack_ns,0.083101
+nembus_aoa_g160_test_bus,max_delays_ns,24
+nembus_aoa_g160_test_bus,period_ns,6.25
+nembus_aoa_g160_test_bus,power_mw,46.5964
+nembus_aoa_g160_test_bus,setup_slack_ns,0.373737
+nembus_aoa_g160_test_bus,synth_cells,29456
+nembus_aoa_g160_test_bus,timed_endpoints,28849
+nembus_aoa_g160_test_bus,wire_length_um,1.83372e+06
