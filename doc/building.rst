@@ -13,30 +13,33 @@ views and spare report), and then release 2.4 (2.3's copy with the new clock gat
 synthesis at 6.25 ns, every stage with the tree built around the gates and a sizing
 stage after routing, GDS and views), and then release 3.0 (2.4's synthesized netlist
 in the smaller outline, 3.0's floorplan and 2.4's later stages without the sizing
-stage, GDS and views). ``make build-1.0`` to ``make build-3.0`` build one release
-each, as nembus-aoa releases describes.
+stage, GDS and views), and then release 3.1 (2.4's copy with the test bus patches,
+synthesis at 6.25 ns, 3.0's stages with 3.1's RAM branch drops, GDS and views).
+``make build-1.0`` to ``make build-3.1`` build one release each, as nembus-aoa
+releases describes.
 
 Sign-off
 --------
 
 ``make signoff`` runs the own checks on each routed block and its views and then the
-whole sign-off of the eight releases, and ``make release`` applies the release bars to
-that build. ``make signoff-1.0`` to ``make signoff-3.0`` do the same for one release,
-with eight cores for its run. The own checks of 2.3 to 3.0 take the views and layouts
+whole sign-off of the nine releases, and ``make release`` applies the release bars to
+that build. ``make signoff-1.0`` to ``make signoff-3.1`` do the same for one release,
+with eight cores for its run. The own checks of 2.3 to 3.1 take the views and layouts
 of earlier releases as their bad inputs (2.1's and 2.2's views, 2.0's layout, 2.4's
-views for 3.0), so ``make signoff-2.3`` to ``make signoff-3.0`` want ``make`` first. Release 2.0's own pass through placement, the spare
+views for 3.0, 3.0's views and 1.1's sources for 3.1), so ``make signoff-2.3`` to
+``make signoff-3.1`` want ``make`` first. Release 2.0's own pass through placement, the spare
 check's bad GDS and the mutant draws of 1.1 to 2.3 are left to ``make signoff``, not
 to CI.
 
 The sign-off runs start once every own check has passed, and they go three at a time
 with five cores each (``-j 5``). A run takes every core of the machine unless it is
 told otherwise, and up to about 10 GB, so three runs of five cores fill the 15 cores
-and stay well inside the 47 GB. Release 3.0 starts first, so that its verdict comes
+and stay well inside the 47 GB. Release 3.1 starts first, so that its verdict comes
 early, and each of the others starts as soon as a run ends. Each run writes its log
 to ``build/signoff/logs`` (``nembus_aoa_g160_power.log``, for example) and prints the
 last lines of it when it ends. The target fails once all runs have ended if any run
 failed or left no exit status, and it names those configurations.
-After the runs, ``make power-breakdowns`` sums the power of 2.3's, 2.4's and 3.0's runs
+After the runs, ``make power-breakdowns`` sums the power of 2.3's, 2.4's, 3.0's and 3.1's runs
 by kind, unit, tree level and register group (``build/g160_respin/power``,
 ``build/g160_power/power``, ``build/g160_compact/power``) and sees the script fail on its bad inputs, which read
 those runs too. ``make signoff-runs`` starts the same runs on what is already built. ``make release``
@@ -63,7 +66,7 @@ the lowest priority. Its release bars took 67 minutes.
 CI
 --
 
-CI runs ``make ci``. Its steps run in six lanes side by side, each lane a make of its
+CI runs ``make ci``. Its steps run in seven lanes side by side, each lane a make of its
 own that runs its steps one after another, so that no two steps build the same file at
 once. The patched copies of the sources of 1.1, 2.0, 2.2, 2.3 and 2.4 are made first,
 because several lanes read them, and so is 2.4's synthesized netlist, which the
@@ -98,6 +101,10 @@ starts, so a step cannot pass with nothing done.
      - release 3.0 through placement from 2.4's netlist, with the early check, the
        floorplan and utilisation checks against 3.0's settings and equivalence of the
        placed netlist with 2.4's RTL
+   * - ``g160t``
+     - release 3.1's synthesis, its lock, design and bench checks, and its layout
+       through placement with the early check, the floorplan and utilisation checks
+       against 3.0's settings and equivalence of the placed netlist with 3.1's RTL
    * - ``function``
      - the lock, design and bench checks of 1.1, 2.0 and 2.2 (2.2's with the ``groups``
        seeds that failed on 2.1), the lockstep check of the 2.0 RTL against the 1.1 RTL
@@ -123,8 +130,10 @@ lane's log. The last line counts the steps, for example ``ci: 46 passed, 0 faile
 
 CI passed on clean clones with an empty ``HOME``, both times on a loaded machine, so
 the times are long: on commit 5cc5cf4 in 15.0 minutes beside the clean build of run
-``release-3.0``, and on commit 00044d0 in 42.2 minutes at the lowest priority beside
-that build's three sign-off runs. On an idle machine 2.4's five lanes took 6.0 to 7.4
+``release-3.0``, on commit 00044d0 in 42.2 minutes at the lowest priority beside
+that build's three sign-off runs. With the ``g160t`` lane CI passed on commit ee1eb93
+at the lowest priority beside a sign-off run and 3.1's own checks, 53 steps, with the
+slowest lane (``layouts``) at 14.2 minutes and ``g160t`` at 5.1. On an idle machine 2.4's five lanes took 6.0 to 7.4
 minutes (run ``release-2.4``).
 
 .. list-table::
@@ -235,6 +244,9 @@ stops with "VIEWS is build/g160/views but VIEWS_DB is not given", and
    * - 3.0
      - ``make views-g160c``
      - ``build/g160_compact/views``
+   * - 3.1
+     - ``make views-g160t``
+     - ``build/g160_test_bus/views``
 
 Repository
 ----------
@@ -251,14 +263,17 @@ Repository
                         release 2.1 in ``flow/g160_spares/``, the metal-only ECO of
                         release 2.2 in ``flow/g160_eco2/``, and the stages of 2.3, 2.4
                         and 3.0 in ``flow/g160_respin/``, ``flow/g160_power/`` and
-                        ``flow/g160_compact/``
+                        ``flow/g160_compact/``, and 3.1's settings in
+                        ``flow/g160_test_bus/``
 ``scripts/``            the project's own checks
 ``tests/``              the own checks' benches and bad inputs, and planted faults
 ``eco/eco1/``           the RTL and bench patches of release 1.1
 ``eco/eco2/``           the RTL patch of release 2.2
 ``grade/g160/``         the patch of release 2.0 (its design description's period and
-                        constraints)
-``signoff/``            the sign-off configurations of the eight releases and their
+                        constraints), and those of 2.3, 2.4 and 3.1 in
+                        ``grade/g160_respin/``, ``grade/g160_power/`` and
+                        ``grade/g160_test_bus/``
+``signoff/``            the sign-off configurations of the nine releases and their
                         locked limits
 ``doc/``                specification, interface, integration notes, design review,
                         verification plan, releases, and these notes

@@ -1180,3 +1180,18 @@ On the bench's workload at 6.25 ns and the typical corner, 3.0 takes 46.28 mW ag
 
 At reset, the delay line's read port behaves as in 2.3 and 2.4 (``check-reset-lead-g160r``
 on 3.0). Nothing changes at the ports.
+
+Release 3.1, the memory test bus mended
+---------------------------------------
+
+A 3.1 instance has 3.0's outline, pins, pin order, layers and keep-out, and its LEF
+equals 3.0's except in the pins' antenna figures, so it takes a 3.0 instance's place
+in the floorplan. Two abutted 3.1 instances keep 0.564 ns of stream hold at the fast
+corner flat (0.567 ns on the models) against the 0.36 ns of neighbour skew. A 3.1
+instance beside a 3.0 instance was not timed, so a row should hold one release.
+
+The chip's test controller sees one change (section Memory test bus): strobes are
+taken from edge x+3, one edge later than in 3.0, and the other edges are 3.0's. A
+controller that waits four edges after raising ``mbist_en`` serves both releases. Its
+power on the bench's workload is 46.60 mW against 3.0's 46.28 mW, and its clock
+insertion at the slow corner 1.306 ns against 1.390 ns.

@@ -32,7 +32,13 @@ routing (``flow/g160_power/``), for 46.67 mW on the bench's workload against 2.3
 a smaller outline: 1,420.80 x 914.76 um (1,299,691 um2, 14.6% less than 1.0 to 2.4) at
 63% utilisation, with 2.4's ports, pin sides and order, keep-out, layers and every
 bound, the south pins at half the pitch, and no sizing stage
-(``flow/g160_compact/``). A 3.0 instance abuts 3.0 instances only. Earlier releases'
+(``flow/g160_compact/``). A 3.0 instance abuts 3.0 instances only. Release 3.1 is
+3.0 with the memory test bus mended (``grade/g160_test_bus/``): a fourth enable
+stage, so that a row write from a packet taken on the edge before memory test is done
+before BIST_EN rises, and enable stages and strobes that a reset clears at clock
+edges, so that a BIST write taken before the reset completes. It is synthesized again
+and laid out with 3.0's floorplan and stages, with each RAM's own drop for its clock
+branch (``flow/g160_test_bus/``), in 3.0's outline with 3.0's pins. Earlier releases'
 scripts, constraints and databases are unchanged and rebuild byte-identical.
 
 Releases 1.0 to 2.2 are signed off. From a clean checkout, ``make signoff`` builds
@@ -118,9 +124,10 @@ multiplexer, for the equivalence check's glitch guard (run ``glitch_guard``). Th
 level stops at elaboration for a lane count other than 4 or 8, which used to build
 with receivers left undriven, and the eight-lane netlist stayed the same (run
 ``lanes_4``). ``make build-1.0``, ``build-1.1``, ``build-2.0``, ``build-2.1``,
-``build-2.2``, ``build-2.3``, ``build-2.4`` and ``build-3.0`` build each release (1.1
-on 1.0's database, 2.2 on 2.1's, 3.0 from 2.4's netlist), and ``make signoff-1.0`` to
-``signoff-3.0`` run each release's own checks and sign-off alone.
+``build-2.2``, ``build-2.3``, ``build-2.4``, ``build-3.0`` and ``build-3.1`` build each
+release (1.1 on 1.0's database, 2.2 on 2.1's, 3.0 from 2.4's netlist), and
+``make signoff-1.0`` to ``signoff-3.1`` run each release's own checks and sign-off
+alone.
 
 Pictures
 --------
@@ -128,8 +135,13 @@ Pictures
 ``make picture-g160s`` draws the routed block of release 2.1 and its spare groups,
 ``make picture-g160e2`` the routed block of release 2.2 and its changed nets, and
 ``make picture-g160r`` the routed block of release 2.3, ``make picture-g160p``
-that of release 2.4, and ``make picture-g160c`` the floorplan of release 3.0 with its
-pin groups and the routed 3.0 block, which the README shows.
+that of release 2.4, ``make picture-g160c`` the floorplan of release 3.0 with its
+pin groups and the routed 3.0 block, and ``make picture-g160t`` the routed 3.1 block,
+which the README shows.
+
+.. image:: layout_g160_compact.png
+   :width: 480
+   :alt: the routed block of release 3.0
 
 .. image:: layout_g160_power.png
    :width: 480
@@ -169,8 +181,9 @@ another run. Release 1.0's figures are in run ``release-1.0``, and they equal 1.
 wherever the ECO did not change them. Release 2.3's figures are in the second table
 below and in run ``g160r-first``, with a table of 2.1 against 2.3; the clean build of
 run ``release-2.3`` equals that run's file for file. Release 2.4's figures are in the
-README's table and in run ``g160p-first``, with a table of 2.3 against 2.4, and release
-3.0's in the README's table and in run ``g160c-first``, with a table of 2.4 against 3.0.
+second table and in run ``g160p-first``, with a table of 2.3 against 2.4, release
+3.0's in the README's table and in run ``g160c-first``, with a table of 2.4 against
+3.0, and release 3.1's in the README's table and in run ``g160t-first``.
 Runs are recorded in ``runs/``.
 
 .. list-table::
@@ -382,45 +395,53 @@ names another run:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 22 22 16
+   :widths: 18 18 18 18 18 10
 
    * - target
      - specification
      - 2.2
      - 2.3
+     - 2.4
      - measured by
    * - setup at the slow corner with 5% OCV
      - 7.518 ns (1.x), 6.25 ns (2.x), slack >= 0
      - +0.408 ns, on a RAM read
      - +0.365 ns, on a RAM read
+     - +0.348 ns, on a RAM read
      - sign-off
    * - hold, slow and fast corners, every mode
      - slack >= 0
      - +0.166 ns slow, +0.070 ns fast
      - +0.260 ns slow, +0.083 ns fast
+     - +0.303 ns slow, +0.109 ns fast
      - sign-off
    * - clock insertion delay
      - at most 2.7 ns
      - 1.341 ns slow, 0.540 ns fast
      - 1.220 ns slow, 0.514 ns fast
+     - 1.309 ns slow, 0.553 ns fast
      - own clock-tree check
    * - clock skew
      - at most 0.6 ns
      - 0.532 ns slow, 0.206 ns fast
      - 0.442 ns slow (2.3's bound 0.45 ns), 0.194 ns fast
+     - 0.400 ns slow (2.3's bound 0.45 ns), 0.173 ns fast
      - own clock-tree check
    * - scan time
      - at most 16,384 cycles
      - 16,384 cycles (102.4 us)
+     - 16,384 cycles
      - 16,384 cycles
      - bench workload run
    * - utilisation at global placement
      - 53%, within one point
      - 53.58%, with the spares
      - 53.61%, with the spares
+     - 53.63%, with the spares
      - own utilisation check
    * - outline
      - near 3:2, long east-west
+     - that of 1.0
      - that of 1.0
      - that of 1.0
      - sign-off goal and frozen check
@@ -428,8 +449,10 @@ names another run:
      - about 32,000
      - 29,595 / 34,943 with 576 spares
      - 29,536 / 35,285 with 576 spares
+     - 29,427 / 34,699 with 576 spares
      - sign-off
    * - DRC, LVS, routing, antennas
+     - clean
      - clean
      - clean
      - clean
@@ -438,9 +461,11 @@ names another run:
      - at most 3%, 0.5% for the block
      - 0.15% (1.75 mV) at 54.0 mW
      - 0.16% (1.98 mV) at 54.2 mW
+     - 0.20% (2.41 mV) at 46.7 mW
      - sign-off
    * - east pins against west pins
      - offset, layer and width equal
+     - 131 of 131 pairs
      - 131 of 131 pairs
      - 131 of 131 pairs
      - own stream-pin check
@@ -448,15 +473,18 @@ names another run:
      - within 50 ps at every port
      - worst 2.3 ps
      - worst 2.1 ps
+     - worst 2.6 ps
      - own views check
    * - two abutted instances, stream hold slack at the fast corner
      - setup and hold met at both corners
      - 0.321 ns, above 0.30 ns of neighbour skew
      - 0.458 ns flat, 0.465 ns on the models, above 2.3's 0.36 ns
+     - 0.475 ns flat, 0.480 ns on the models, above 0.36 ns
      - own abutment checks, on the models and flat
    * - cycle behaviour at the ports
      - 2.x equal to 1.1 in every cycle
      - 12 of 12 bench runs equal on the hand-off netlist
+     - 12 of 12, RTL and hand-off netlist
      - 12 of 12, RTL and hand-off netlist
      - own lockstep check
    * - delay line's read port at reset
@@ -464,30 +492,73 @@ names another run:
      - off from the reset's assertion, 1,024 bench runs pass
      - off from the reset's assertion and the address still until the next edge,
        1,024 bench runs pass
+     - as 2.3, 1,024 bench runs pass
      - own reset check, seed sweep
    * - register clock pins' spread (2.3)
      - at most 0.15 ns at the slow corner
      - 0.213 ns
      - 0.130 ns
+     - 0.110 ns
      - own clock-tree check
    * - RAM clock pins ahead of their read registers (2.3)
      - at least 0.30 ns, at most what the skew bound leaves
      - 0.324 to 0.403 ns
      - 0.349 to 0.370 ns, ceilings 0.378 to 0.395 ns
+     - 0.314 to 0.335 ns, ceilings 0.375 to 0.392 ns
      - own clock-tree check
    * - spare pins without a Via1 site (2.3)
      - none
      - 30 of 1,476
+     - 0 of 1,476
      - 0 of 1,476
      - spare report
    * - power on the bench's workload at the typical corner (2.4)
      - at most 48.8 mW
      - 54.0 mW
      - 54.24 mW
+     - 46.67 mW
      - sign-off
+   * - gated registers against 2.3's latest register on its built tree (2.4)
+     - no later than 1.233 ns at the slow corner
+     -
+     -
+     - 0.080 to 0.129 ns later, missed; routed spread 0.110 ns
+     - tree-stage report
 
 Open items
 ----------
+
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 writes a row packet taken on the edge before memory test and completes a
+BIST write taken before a reset, which 1.0 to 3.0 lose. It keeps 3.0's outline, pins,
+limits and every own bound, with more room on the tree than 3.0 (register spread
+0.104 ns, skew 0.437 ns) and on setup (+0.374 ns), at 46.60 mW against 3.0's 46.28 mW
+and a static IR drop of 2.15 mV (run ``g160t-first``). What stays open for 3.1:
+
+* The reference model follows neither a reset that no edge samples nor a memory test
+  that is still requested when a reset ends. The bench's ``mbist`` run checks the
+  first through its own reads and the test bus's assertion that the logic runs from
+  edge e3. The second, and a clock that starts only after the reset, rest on the
+  design review's sweep of the test bus and a four-state run of the block, which are
+  not project checks (review rows V1 and V2). The model also keeps ``mbist_rdata``
+  through a reset, which the block clears at once, so the run reads a row of zeros
+  before each reset.
+* The lockstep against 1.1 compares the ``mbist`` run only up to its first difference,
+  on ``mbist_rdata`` where 1.1 takes a strobe at edge x+2. The new edges after it are
+  held by the bench and model of 3.1.
+* Bank 0's clock leads its read registers by 0.364 ns, 14 ps under its ceiling. Each
+  RAM's branch is aimed with the drop measured on the layout of 3.1's first netlist,
+  which the review's fix replaced, so the drops are again one layout's measure.
+* The sign-off draw leaves mutant 90, the fit engine's memory gate open at every
+  edge, which only power shows, beside the survivors that 2.4 and 3.0 left.
+* Only two 3.1 instances were checked abutted. A 3.0 instance beside a 3.1 instance
+  has equal pins and outline but its stream hold was not timed.
+* ``make signoff-3.1`` reads 1.1's sources, 2.0's layout and 2.1's, 2.2's and 3.0's
+  views as references and bad inputs, so it wants ``make`` first.
+* 3.0's items on the views' extraction and Liberty, the view-setup check's missing
+  Liberty and the power breakdown's unit split hold for 3.1 too.
 
 Release 3.0
 ~~~~~~~~~~~

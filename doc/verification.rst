@@ -410,6 +410,83 @@ is the likely one. Mutant 6 holds the
 configuration unit's gate enable at 1: a gate that opens more often loses no load, so
 only power shows it, which the bench does not measure.
 
+Release 3.1
+-----------
+
+Release 3.1 changes the memory test bus (specification, section Release 3.1) and
+patches the bench and model for it on its own copy (``grade/g160_test_bus/``). The
+model passes a strobe when ``mbist_en`` is sampled high at the edge and at the three
+before it, none of them in reset. The ``mbist`` run keeps its old sequences, whose
+read at edge x+2 must now show nothing, and adds two:
+
+* Row packets at edges x-2, x-1 and x, with the instance idle and in mid-fit, and a
+  write strobe at x+2. Reads from x+3 on must show the packets of x-2 and x-1 and the
+  old value of the row of x.
+* A write at edge x+3 to a row of each select, with ``rst_n`` falling in the low phase
+  before the next edge or in the high phase just after it, held for one to three edges
+  or released before any edge samples it, and for two and three edges a write strobe
+  of another value on the first edge in reset. The row is read back in a new test.
+
+The bench checks the rows by its own reads as well as through the model, since the
+model cannot follow the sums banks and the delay line across memory tests. The model
+does not see a reset that no edge samples, so those resets come with an idle stream
+until the next test, which clears the logic in both. The module's assertions hold the
+memories' rule at every BIST_EN change through resets too, no strobe after an edge
+that samples the reset, and the logic running from the first edge that samples the
+reset released. That last one fails on the first 3.1 sources, which lacked the
+register that review row V1 added, in the resets that no edge samples. Its own checks,
+all in ``make signoff-3.1`` and seen to fail on their bad inputs, are 3.0's on the 3.1
+layout and these (figures from run ``g160t-first``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - on 3.1
+     - bad input that must fail
+   * - the two added sequences alone (``check-test-bus-runs``,
+       ``check-test-bus-runs-negative``), both simulators
+     - pass
+     - 2.4's RTL under the 3.1 bench and model: the rows of the packets at x-1 lost,
+       and the writes before a reset lost
+   * - lockstep against 1.1's records, RTL and hand-off netlist
+     - 11 of 12 runs equal in every cycle, the ``mbist`` run differing first on
+       ``mbist_rdata`` as it must
+     - result words one cycle late
+   * - seed sweep (``g160t-seeds``), four runs at seeds 1 to 128, both simulators
+     - 1,024 of 1,024 runs pass
+     - -
+   * - the gates' assertions (``check-gate-assertions-g160t-negative``)
+     - -
+     - a copy for each unit with its gates one cycle late, the test bus's made for
+       3.1's input gate: each fails its own gate's assertion first, in both simulators
+   * - clock tree with 2.3's bounds at the slow corner
+     - skew 0.437 ns, register spread 0.104 ns, RAM leads 0.318 to 0.369 ns against
+       ceilings of 0.378 to 0.405 ns, insertion 1.306 ns
+     - 2.1's views
+   * - two abutted 3.1 instances, stream hold at the fast corner against 0.36 ns
+     - 0.564 ns flat, 0.567 ns on the models
+     - 2.1's views
+   * - LEF against 3.0's
+     - outline, 477 pins and their order equal, antenna figures left to the LEF
+       antenna check
+     - bad copies of 3.0's abstract (a stream pin moved, two west pins swapped, a
+       supply missing); a copy with every antenna figure changed must pass, and fail
+       the comparison that holds antenna figures
+   * - reset check, 2.3 mode
+     - ``B_MEN`` 1.428 ns slow and 0.505 ns fast after the common point, 0 of the 16
+       registers behind ``B_ADDR`` with a clear, worst hold 0.353 / 0.101 ns
+     - 2.2's and 2.1's views
+   * - hand-off netlist against the routed database
+     - 76,770 instances and 121,991 pin connections equal
+     - 3.0's hand-off netlist
+
+The mutant draw on the 3.1 copy (sign-off run of ``g160t-first``) leaves 6, 14 and 17
+of the whole draw and 90, 93 and 95 of the control draw. 6, 14, 17 and 93 are the
+changes listed below, and 95 is the change of 96 at the line where the patches moved
+it. Mutant 90 holds the fit engine's memory gate enable at 1, which, like 6, opens a
+gate more often and loses no load, so only power shows it.
+
 Not covered
 -----------
 

@@ -261,3 +261,21 @@ RAMs without fill.
      - 0
      - 847,620 (3.0), 846,054 (2.4), 848,032 (2.3), 846,105 (2.1, 2.2), 836,256 (2.0),
        836,090 (1.1), 833,633 (1.0)
+   * - ``g160t-first``, release 3.1, first netlist (trial 1, guard passed over)
+     - GDS, not signed off; routed tree over two bounds
+     - 0 (worst +0.119 in the flow)
+     - 0
+     - +0.041 in the flow
+     - not read
+     - 0
+     - not read
+   * - ``g160t-first``, release 3.1, the release's layout
+     - GDS, own checks, whole sign-off with ``--record``, 46.60 mW, die 1,299,691 um2
+     - 0 (worst +0.374, a RAM read)
+     - 0
+     - +0.083
+     - 1 track over the planning capacity after the incremental route, with free
+       tracks
+     - 0
+     - 849,581
+
