@@ -58,7 +58,11 @@ the bars then ran from it on the same build. Release 3.0 is signed off with all 
 on one clean build of 5cc5cf4 (run ``release-3.0``): one ``make signoff`` with
 ``--record``, run to its end, gave every own check, ``SIGNOFF PASS`` for the eight
 configurations and the breakdowns, and ``make release`` the release bars for all eight
-with nothing open.
+with nothing open. Release 3.1 is signed off on one clean build of 08d2806 (run ``release-3.1``):
+the builds that its own checks read, ``make signoff-3.1`` with ``--record``, which ran
+every own check with its bad inputs and ended ``SIGNOFF PASS``, the power breakdown,
+and the release bars with nothing open. The whole ``make signoff`` of the nine
+releases was not run for 3.1.
 
 Releases by commit
 ------------------
@@ -115,6 +119,11 @@ its ``make signoff`` ran.
      - ``make views-g160c``, in ``build/g160_compact/views``
      - ``release-3.0``, with the records ``g160c-outline``, ``g160p-view-setup`` and
        ``g160c-first``
+   * - 3.1, the memory test bus mended
+     - 08d2806
+     - ``signoff/nembus_aoa_g160_test_bus.toml``
+     - ``make views-g160t``, in ``build/g160_test_bus/views``
+     - ``release-3.1``, with the record ``g160t-first``
 
 Release 1.0 is also tagged ``v1.0``, and its RTL was frozen at commit 9518264 (tag
 ``rtl-freeze``) with the outline fixed at a die of 1,507.20 x 1,009.26 um, which the

@@ -278,4 +278,13 @@ RAMs without fill.
        tracks
      - 0
      - 849,581
-
+   * - ``release-3.1``, clean clone of 08d2806
+     - release of 3.1 alone: own checks, SIGNOFF PASS with ``--record`` and the release
+       bars, nothing open
+     - 0 (worst +0.374, a RAM read)
+     - 0
+     - +0.083
+     - 1 track over the planning capacity after the incremental route, with free
+       tracks
+     - 0
+     - 849,581
