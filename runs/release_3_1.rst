@@ -64,4 +64,7 @@ From the clean build's ``make signoff-3.1``:
   PASS two_port_monitor groups seed 74: 24323 edges with both ports enabled, 0 on one row, in aoa_tb.dut.u_delay.u_ram.u_two_port_monitor
   PASS views: every port of the models within 50 ps of the routed block in 3 modes at 2 corners, worst 7.6 ps
 
-CI passed on commit ee1eb93 (53 steps in seven lanes).
+CI passed on commit ee1eb93 (53 steps in seven lanes, beside a sign-off run and the
+own checks) and on commit 07bc79d with the record, on a clean clone with an empty
+``HOME`` and an otherwise idle machine, its slowest lane (``layouts``) at 13.1 minutes
+and ``g160t`` at 2.9.
